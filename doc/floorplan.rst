@@ -16,26 +16,26 @@ the synthesized netlist, prices every flop as ``sg13g2_sdfrbp_1``, leaves out th
 floorplan step removes, adds the macro areas from their LEF and prints the core width and height,
 rounded up to the site width (0.48 um) and the row height (3.78 um).
 
-The outline is fixed from the synthesis of the full RTL:
+The outline is fixed from the synthesis of the frozen RTL (see the README, RTL freeze):
 
 ===================================  ===================================================================
 item                                 value
 ===================================  ===================================================================
-standard cells, less buffers         26,972 cells
-flops priced as ``sg13g2_sdfrbp_1``  5,172 (68.95 um2 each, against 48.99 unscanned)
-standard cells after scan            0.5520 mm2
-buffers left out                     0.0645 mm2
+standard cells, less buffers         27,592 cells
+flops priced as ``sg13g2_sdfrbp_1``  5,145 (68.95 um2 each, against 48.99 unscanned)
+standard cells after scan            0.5562 mm2
+buffers left out                     0.0648 mm2
 macros (14)                          1.4562 mm2
-core at 53%                          (0.5520 + 1.4562) / 0.53 = 3.7890 mm2
-width                                sqrt(3.7890 x 1.5) = 2384.03 um, up to 2384.16 um (4,967 sites)
-height                               2384.16 / 1.5 = 1589.44 um, up to 1591.38 um (421 rows)
-core                                 2384.16 x 1591.38 um, 3.7941 mm2, 52.9%, 1.498:1
+core at 53%                          (0.5562 + 1.4562) / 0.53 = 3.7970 mm2
+width                                sqrt(3.7970 x 1.5) = 2386.52 um, up to 2386.56 um (4,972 sites)
+height                               2386.56 / 1.5 = 1591.04 um, up to 1591.38 um (421 rows)
+core                                 2386.56 x 1591.38 um, 3.7979 mm2, 53.0%, 1.500:1
 margin to the die                    10.08 um (x), 11.34 um (y)
-die                                  2404.32 x 1614.06 um
+die                                  2406.72 x 1614.06 um
 ===================================  ===================================================================
 
-A later change to the balancer brought the cells to 0.5573 mm2, 53.1% on this outline, less than
-one row or column of difference. The outline is computed again once the RTL is frozen.
+The outline of the runs before the freeze (core 2384.16 x 1591.38 um) came from an earlier netlist,
+five sites narrower.
 
 The margins are whole multiples of the site width and the row height, so the rows and the Metal1 to
 Metal5 tracks start on the cell grid.
@@ -123,7 +123,7 @@ The grid has four parts:
   column centre. TopMetal1 wider than 30 um needs slits (rule Slt.c.TM1), which the first sign-off
   run found on the 40 um straps of the first layout, so the straps are 28 um wide.
 - TopMetal1 mesh: pairs of 8 um straps, 4 um apart, at a pitch of one sixth of the column spacing
-  (100.2 um), five pairs in each span west of, between and east of the columns.
+  (100.3 um), five pairs in each span west of, between and east of the columns.
 - Metal5 mesh: 2.4 um straps in every third row pair (VDD, then VSS in the next row), each lying
   between two rails so that the rail stacks stay free. The pitch is 22.68 um a net. A strap whose
   row ends at a macro keep-out runs on across the keep-out to 2 um short of the macro.
@@ -179,15 +179,15 @@ and height H, the points are:
 =======  =====================  ======================
 rail     x (um)                 y (um)
 =======  =====================  ======================
-VDD      W/4 - 22, 3W/4 - 22    5 and H - 5
-VDD      W/2 - 22               H/2
-VSS      W/4 + 22, 3W/4 + 22    5 and H - 5
-VSS      W/2 + 22               H/2
+VDD      W/4 - 16, 3W/4 - 16    5 and H - 5
+VDD      W/2 - 16               H/2
+VSS      W/4 + 16, 3W/4 + 16    5 and H - 5
+VSS      W/2 + 16               H/2
 =======  =====================  ======================
 
-For the outline (W = 2404.32, H = 1614.06) this gives VDD at (579.08, 5), (579.08, 1609.06),
-(1781.24, 5), (1781.24, 1609.06) and (1180.16, 807.03), and VSS at (623.08, 5), (623.08, 1609.06),
-(1825.24, 5), (1825.24, 1609.06) and (1224.16, 807.03), all on TopMetal1. The floorplan target
+For the frozen outline (W = 2406.72, H = 1614.06) this gives VDD at (585.68, 5), (585.68, 1609.06),
+(1789.04, 5), (1789.04, 1609.06) and (1187.36, 807.03), and VSS at (617.68, 5), (617.68, 1609.06),
+(1821.04, 5), (1821.04, 1609.06) and (1219.36, 807.03), all on TopMetal1. The floorplan target
 prints them after the grid is built, and the sign-off configuration carries the same points.
 
 Placement

@@ -32,7 +32,11 @@ The block is one flat level, ``evr``, in IHP SG13G2 at 115 MHz. It contains 14 S
    * - Supply current density
      - under 70% of the technology's DC limit at 1.25 times the peak-workload power
    * - Outline
-     - 1.5:1 rectangle from 53% starting utilization, fixed at RTL freeze
+     - 1.5:1 rectangle from 53% starting utilization, fixed at RTL freeze: core 2386.56 x 1591.38 um,
+       die 2406.72 x 1614.06 um
+
+The RTL is frozen at commit 8b6f94e, the last change to ``rtl/``. A later RTL change needs a reason from a report,
+a review finding or a failing test, and is recorded with it.
 
 Words and tables
 ----------------
@@ -447,7 +451,8 @@ Floorplan
 ---------
 
 Core area is sized at 53% starting utilization, defined as standard cells after scan replacement plus macros,
-over the core area. The outline below is an estimate. It is fixed at RTL freeze from the measured cell area.
+over the core area. The estimate below sized the first floorplan. The outline was fixed at RTL freeze from the frozen
+netlist's measured cell area (core 2386.56 x 1591.38 um, see the floorplan notes, Outline).
 
 .. list-table::
    :header-rows: 1

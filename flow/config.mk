@@ -37,10 +37,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Outline from flow/scripts/outline.py (make -f mk/flow.mk outline) at 53% starting utilization,
-# 1.5:1 with the long edges north and south, from the measured 0.552 mm2 of cells after scan
-# replacement and 1.456 mm2 of macros.
-export EVR_CORE_WIDTH ?= 2384.16
+# Outline fixed at RTL freeze from flow/scripts/outline.py (make -f mk/flow.mk outline) at 53%
+# starting utilization, 1.5:1 with the long edges north and south, from the frozen netlist's
+# 0.556 mm2 of cells after scan replacement and 1.456 mm2 of macros.
+export EVR_CORE_WIDTH ?= 2386.56
 export EVR_CORE_HEIGHT ?= 1591.38
 export EVR_MARGIN_X = 10.08
 export EVR_MARGIN_Y = 11.34

@@ -100,5 +100,5 @@ workload = "test=workload"
 # The quarter points of the long die edges and the die centre, on the centre lines of the TopMetal1 tap columns,
 # with the VDD strap centred 16 um west of each tap and the VSS strap 16 um east of it. The floorplan step prints them
 # (power_sources.toml) from the grid that it built.
-sources.VDD = [["TopMetal1", 585.08, 1609.06], ["TopMetal1", 585.08, 5.00], ["TopMetal1", 1186.16, 807.03], ["TopMetal1", 1787.24, 1609.06], ["TopMetal1", 1787.24, 5.00]]
-sources.VSS = [["TopMetal1", 617.08, 1609.06], ["TopMetal1", 617.08, 5.00], ["TopMetal1", 1218.16, 807.03], ["TopMetal1", 1819.24, 1609.06], ["TopMetal1", 1819.24, 5.00]]
+sources.VDD = [["TopMetal1", 585.68, 1609.06], ["TopMetal1", 585.68, 5.00], ["TopMetal1", 1187.36, 807.03], ["TopMetal1", 1789.04, 1609.06], ["TopMetal1", 1789.04, 5.00]]
+sources.VSS = [["TopMetal1", 617.68, 1609.06], ["TopMetal1", 617.68, 5.00], ["TopMetal1", 1219.36, 807.03], ["TopMetal1", 1821.04, 1609.06], ["TopMetal1", 1821.04, 5.00]]
