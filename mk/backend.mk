@@ -19,7 +19,7 @@ EVR_BACKEND_SETTINGS = $(EVR_BACKEND_CONFIG) $(EVR_ROOT)/flow/backend.mk
 EVR_CTS_INPUTS = $(EVR_BUILD)/.stamp-place $(EVR_BACKEND_SETTINGS) $(EVR_FLOW_SDC) \
   $(EVR_SCRIPTS)/cts.tcl $(EVR_SCRIPTS)/post_cts.tcl $(EVR_SCRIPTS)/clock_report.tcl
 EVR_ROUTE_INPUTS = $(EVR_BUILD)/.stamp-cts $(EVR_BACKEND_SETTINGS) $(EVR_SCRIPTS)/fastroute.tcl \
-  $(EVR_SCRIPTS)/post_global_route.tcl $(EVR_SCRIPTS)/pre_detail_route.tcl \
+  $(EVR_SCRIPTS)/pre_global_route.tcl $(EVR_SCRIPTS)/post_global_route.tcl $(EVR_SCRIPTS)/pre_detail_route.tcl \
   $(EVR_SCRIPTS)/post_detail_route.tcl
 EVR_FINAL_INPUTS = $(EVR_BUILD)/.stamp-route $(EVR_BACKEND_SETTINGS) $(EVR_SCRIPTS)/post_final_report.tcl \
   $(EVR_SCRIPTS)/clock_report.tcl

@@ -182,6 +182,8 @@ dict for {quadrant count} $counts {
 global_connect
 
 # TREE BUILDER
+set_wire_rc -clock -layers $::env(EVR_CLOCK_WIRE_LAYERS)
+
 # CTS_ARGS replaces the flow's own arguments, so every setting is given here as a flag. Each gated
 # clock is listed, or it gets no tree. The tree builder splits -clk_nets at blanks, and the escaped
 # names must reach it as they stand in the database.

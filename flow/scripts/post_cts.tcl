@@ -9,6 +9,174 @@ set ::clock_tree_built 1
 source $::env(EVR_SDC)
 estimate_parasitics -placement
 
+# Loads of one clock net behind a new buffer at their centre.
+proc evr_clock_group { name master net iterms } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    set sum_x [expr { $sum_x + $x / double($dbu) }]
+    set sum_y [expr { $sum_y + $y / double($dbu) }]
+  }
+  set x [expr { $sum_x / [llength $iterms] }]
+  set y [expr { $sum_y / [llength $iterms] }]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr { round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu) }] \
+    [expr { round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu) }]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_clock"]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
+proc evr_register_clock { iterm } {
+  set inst [$iterm getInst]
+  return [expr { [$iterm isInputSignal] && ![$inst isBlock] && [$inst findITerm CLK] ne "NULL" \
+    && [[$inst getMaster] getName] ne $::env(EVR_CLOCK_GATE_CELL) }]
+}
+
+proc evr_clocks_registers { net } {
+  foreach iterm [$net getITerms] {
+    if { [evr_register_clock $iterm] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# LEAF NETS
+# The global router keeps a clock net to the clock layers only where it clocks no register, and
+# the tree builder leaves some registers on upper nets that span hundreds of microns. On the lower
+# metals such a net went round the macros (2.5 mm of wire for seven pins). The registers of any
+# clock net wider than EVR_CLOCK_LEAF_SPAN are grouped by distance, each group behind a buffer of
+# its own, so that the nets above them route as tree nets.
+set split_master [[ord::get_db] findMaster $::env(EVR_CLOCK_SPLIT_BUFFER)]
+set diameter $::env(CTS_CLUSTER_DIAMETER)
+set wide {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || ![evr_clocks_registers $net] } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs [expr { $x / double($dbu) }]
+    lappend ys [expr { $y / double($dbu) }]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  if { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $::env(EVR_CLOCK_LEAF_SPAN) } {
+    lappend wide $net
+  }
+}
+
+# The new buffer adds a stage, so each group hangs on the net above it, up to EVR_CLOCK_LEAF_LIFT
+# levels, whose estimated arrival through the buffer comes nearest to what the group had.
+proc evr_clock_ancestors { net depth } {
+  set found [list $net]
+  for { set i 0 } { $i < $depth } { incr i } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+      break
+    }
+    lappend found $net
+  }
+  return $found
+}
+
+set arrivals [dict create]
+foreach net $wide {
+  foreach iterm [$net getITerms] {
+    if { [evr_register_clock $iterm] } {
+      dict set arrivals $iterm [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+    }
+  }
+}
+set leaf_index 0
+set moved 0
+set lifted 0
+set ::evr_leaf_buffers {}
+foreach net $wide {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if { [evr_register_clock $iterm] } {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $iterm [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    }
+  }
+  set points [lsort -real -index 1 $points]
+  while { [llength $points] } {
+    lassign [lindex $points 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach point $points {
+      lassign $point iterm x y
+      if { [llength $group] < $::env(EVR_CLOCK_MAX_FANOUT) && abs($x - $seed_x) + abs($y - $seed_y) <= $diameter } {
+        lappend group $iterm
+      } else {
+        lappend rest $point
+      }
+    }
+    set group_x [expr { [tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 1 }]] / double($dbu) / [llength $group] }]
+    set group_y [expr { [tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 2 }]] / double($dbu) / [llength $group] }]
+    set had [tcl::mathfunc::max {*}[lmap iterm $group { dict get $arrivals $iterm }]]
+    set parent $net
+    set best inf
+    foreach candidate [evr_clock_ancestors $net $::env(EVR_CLOCK_LEAF_LIFT)] {
+      set driver [$candidate getFirstOutput]
+      if { $candidate ne $net && [llength [$candidate getITerms]] > $::env(EVR_CLOCK_MAX_FANOUT) } {
+        continue
+      }
+      lassign [$driver getAvgXY] ok driver_x driver_y
+      set distance [expr { abs($driver_x / double($dbu) - $group_x) + abs($driver_y / double($dbu) - $group_y) }]
+      set arrive [expr { [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise] \
+        + $distance * $::env(EVR_CLOCK_WIRE_DELAY) + $::env(EVR_MACRO_CLOCK_BUFFER_DELAY) }]
+      if { abs($arrive - $had) < $best } {
+        set best [expr { abs($arrive - $had) }]
+        set parent $candidate
+      }
+    }
+    if { $parent ne $net } {
+      incr lifted
+    }
+    evr_clock_group "clock_leaf_[incr leaf_index]" $split_master $parent $group
+    lappend ::evr_leaf_buffers "clock_leaf_$leaf_index"
+    incr moved [llength $group]
+    set points $rest
+  }
+}
+set emptied 0
+set gone {}
+foreach net $wide {
+  while { $net ne "NULL" && $net ni $gone && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set buffer [[$net getFirstOutput] getInst]
+    if { ![string match sg13g2_buf* [[$buffer getMaster] getName]] } {
+      break
+    }
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    lappend gone $net
+    incr emptied
+    set net $input
+  }
+}
+puts "clock: $moved registers on [llength $wide] wide clock nets moved behind $leaf_index buffers, $lifted of them a level or more up, $emptied emptied buffers removed"
+estimate_parasitics -placement
+
 # CLOCK PIN SLEW
 # A leaf buffer with a spread-out cluster gives its clock pins a slow edge. It takes the next size up.
 set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -30,6 +198,43 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts "clock: $resized leaf buffers sized up for clock pin slew"
+estimate_parasitics -placement
+
+# CLOCK FANOUT
+# The tree builder can leave a net with more loads than the fanout limit (the root of one gated
+# tree drove 16 leaf buffers). Its loads are cut along the longer side of their box into groups
+# within the limit, each behind a buffer of its own.
+set crowded {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" } {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] \
+      { expr { [$iterm isInputSignal] ? $iterm : "" } }] ""]
+    if { [llength $loads] > $::env(EVR_CLOCK_MAX_FANOUT) } {
+      lappend crowded [list $net $loads]
+    }
+  }
+}
+set fanout_index 0
+foreach item $crowded {
+  lassign $item net loads
+  set points {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lappend points [list $iterm [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  }
+  set xs [lsort -real [lmap point $points { lindex $point 1 }]]
+  set ys [lsort -real [lmap point $points { lindex $point 2 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set points [lsort -real -index $axis $points]
+  set groups [expr { int(ceil([llength $points] / double($::env(EVR_CLOCK_MAX_FANOUT)))) }]
+  set size [expr { int(ceil([llength $points] / double($groups))) }]
+  set master [[ord::get_db] findMaster $::env(EVR_CLOCK_ROOT_BUFFER)]
+  for { set start 0 } { $start < [llength $points] } { incr start $size } {
+    set group [lmap point [lrange $points $start [expr { $start + $size - 1 }]] { lindex $point 0 }]
+    evr_clock_group "clock_fanout_[incr fanout_index]" $master $net $group
+  }
+  puts [format "clock: %s had %d loads, now %d buffers" [$net getName] [llength $loads] $groups]
+}
 estimate_parasitics -placement
 
 # FREE TREE
@@ -66,12 +271,14 @@ proc evr_free_nets { } {
 # The latest net within reach of (x, y) that still arrives, over the wire, by the wanted time. A
 # long branch would slow every other load of the net, so farther nets are left out, and whatever
 # delay is missing is made up by a chain of buffers beside the load. Where no net in reach is early
-# enough, the callers look three times as far, where the trunk and H-tree nets lie.
+# enough, the callers look three times as far, where the trunk and H-tree nets lie. Nets that clock
+# registers stay short, and the nets of a gate's chain are driven too weakly for a long branch.
 proc evr_pick_net { candidates x y wanted reach } {
   set best ""
   foreach candidate $candidates {
     lassign $candidate net net_x net_y arrival
-    if { [llength [$net getITerms]] > $::env(EVR_CLOCK_MAX_FANOUT) } {
+    if { [llength [$net getITerms]] > $::env(EVR_CLOCK_MAX_FANOUT) || [evr_clocks_registers $net] \
+        || [string match clock_gate_* [[[$net getFirstOutput] getInst] getName]] } {
       continue
     }
     set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
@@ -128,6 +335,7 @@ puts [format "clock: %d ungated registers, median %.3f ns" [llength $free] $free
 
 set candidates [evr_free_nets]
 set gate_index 0
+set chains {}
 foreach gate $gates {
   set clock_iterm [$gate findITerm CLK]
   set sinks [evr_clock_sinks [[$gate findITerm GCLK] getNet]]
@@ -157,8 +365,17 @@ foreach gate $gates {
   }
   $clock_iterm disconnect
   $clock_iterm connect [evr_clock_chain "clock_gate_[incr gate_index]" $count $net $x $y]
+  lappend chains [list gate $gate "clock_gate_$gate_index"]
   puts [format "clock: gate %s (%d registers, %.3f ns below) from %.3f ns to %s, %.0f um away, and %d buffers" \
     [$gate getName] [llength $sinks] $below $arrival [$net getName] $distance $count]
+}
+foreach gate $gates {
+  if { [lsearch -index 1 $chains $gate] < 0 && [llength [evr_clock_sinks [[$gate findITerm GCLK] getNet]]] } {
+    lappend chains [list gate $gate "clock_gate_[incr gate_index]"]
+  }
+}
+foreach name $::evr_leaf_buffers {
+  lappend chains [list leaf [$block findInst $name] $name]
 }
 estimate_parasitics -placement
 
@@ -202,13 +419,28 @@ dict for {name terms} $pins_by_macro {
   set outside [expr { $::env(EVR_MACRO_HALO) + 3.0 }]
   set buffer_y [expr { abs($pin_y - $bottom) < abs($pin_y - $top) ? $bottom - $outside : $top + $outside }]
 
-  set wanted [expr { $target - $buffer_delay }]
+  # A bank leads its own row registers, not only the median, because its read into them leaves
+  # little time and a bank pin after them fails at the fast corner.
+  set macro_target $target
+  set rows {}
+  if { [[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" } {
+    set rows [evr_row_register_pins $name]
+  }
+  if { [llength $rows] } {
+    set row_early [lindex [lsort -real [lmap pin $rows { get_property $pin arrival_max_rise }]] 0]
+    set macro_target [expr { min($target, $row_early - $::env(EVR_MACRO_CLOCK_LEAD)) }]
+  }
+
+  set wanted [expr { $macro_target - $buffer_delay }]
   set best [evr_pick_net $candidates $pin_x $buffer_y $wanted $::env(EVR_CLOCK_REACH)]
   if { $best eq "" } {
     set best [evr_pick_net $candidates $pin_x $buffer_y $wanted [expr { 3 * $::env(EVR_CLOCK_REACH) }]]
   }
+  if { $best eq "" } {
+    set best [evr_pick_net $candidates $pin_x $buffer_y $wanted inf]
+  }
   lassign $best net arrive distance
-  set count [expr { max(0, round(($target - $buffer_delay - $arrive) / $::env(EVR_CLOCK_STAGE_DELAY))) }]
+  set count [expr { max(0, round(($wanted - $arrive) / $::env(EVR_CLOCK_STAGE_DELAY))) }]
   set buffer_name "clock_macro_[lindex [split $name .] 1]"
   set net [evr_clock_chain $buffer_name $count $net $pin_x $buffer_y]
 
@@ -223,8 +455,80 @@ dict for {name terms} $pins_by_macro {
   foreach term $terms {
     [$inst findITerm $term] connect $macro_net
   }
+  lappend chains [list macro $buffer $buffer_name $rows $inst]
   puts [format "clock: %s (%d pins) on %s, %.0f um away, and %d buffers" $name [llength $terms] \
     [[lindex $best 0] getName] $distance $count]
+}
+
+# CHAIN TRIM
+# The chains above are counted from a fixed stage delay and wire delay, and every hook-up loads a
+# tree net that others were timed on. Each gate and macro is timed again, and its chain loses or
+# gains one buffer a round while it is off its target by more than half a stage. A gate's target
+# is the middle of its registers' range, not their median, because its latest registers set the
+# insertion and skew. The leaf buffers of wide nets are trimmed as gates are. A macro's target
+# follows the registers as they move.
+proc evr_chain_remove { load prefix } {
+  set net [$load getNet]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match "${prefix}_*" [[$driver getInst] getName]] \
+      || [llength [$net getITerms]] != 2 } {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  $load disconnect
+  $load connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  return 1
+}
+
+set stage $::env(EVR_CLOCK_STAGE_DELAY)
+for { set round 1 } { $round <= $::env(EVR_CLOCK_TRIM_ROUNDS) } { incr round } {
+  estimate_parasitics -placement
+  set free_median [evr_median $free]
+  set removed 0
+  set added 0
+  foreach chain $chains {
+    if { [lindex $chain 0] in {gate leaf} } {
+      lassign $chain kind gate prefix
+      set load [$gate findITerm [expr { $kind eq "gate" ? "CLK" : "A" }]]
+      set output [$gate findITerm [expr { $kind eq "gate" ? "GCLK" : "X" }]]
+      set times [lsort -real [lmap pin [evr_clock_sinks [$output getNet]] \
+        { get_property [get_pins $pin] arrival_max_rise }]]
+      set error [expr { ([lindex $times 0] + [lindex $times end]) / 2.0 - $free_median }]
+    } else {
+      lassign $chain kind buffer prefix rows macro
+      set load [$buffer findITerm A]
+      set target [expr { $free_median - $::env(EVR_MACRO_CLOCK_LEAD) }]
+      if { [llength $rows] } {
+        set row_early [lindex [lsort -real [lmap pin $rows { get_property $pin arrival_max_rise }]] 0]
+        set target [expr { min($target, $row_early - $::env(EVR_MACRO_CLOCK_LEAD)) }]
+      }
+      set late 0.0
+      foreach iterm [$macro getITerms] {
+        if { [string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
+          set late [expr { max($late, [get_property [get_pins [$macro getName]/[[$iterm getMTerm] getName]] arrival_max_rise]) }]
+        }
+      }
+      set error [expr { $late - $target }]
+    }
+    if { $error > 0.6 * $stage } {
+      incr removed [evr_chain_remove $load $prefix]
+    } elseif { $error < -0.6 * $stage } {
+      lassign [$load getAvgXY] ok x y
+      set net [evr_clock_chain "${prefix}_trim_$round" 1 [$load getNet] [expr { $x / double($dbu) }] \
+        [expr { $y / double($dbu) }]]
+      $load disconnect
+      $load connect $net
+      incr added
+    }
+  }
+  puts [format "clock: trim round %d, free median %.3f ns, %d chain buffers removed, %d added" \
+    $round $free_median $removed $added]
+  if { !$removed && !$added } {
+    break
+  }
 }
 
 # MACRO PINS
