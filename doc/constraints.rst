@@ -112,9 +112,18 @@ The crossing bound of 8.0 ns is the specification's longest ``set_max_delay``. I
 period (8.695 ns), so the bits of one Gray pointer reach the synchronizer within one source cycle of each other. A
 FIFO word is read at least two destination cycles after its pointer was sampled, so the same bound covers the word.
 
-The crossing check does not judge Gray coding or the one-bit steps of the reset handshake. Both need assertions
-in ``evr_async_fifo`` and ``evr_reset_handshake`` that at most one bit of each pointer and of each handshake state
-changes at an edge, so that every bench run checks them. These assertions are not in the RTL yet.
+The crossing check does not judge Gray coding or the one-bit steps of the reset handshake. The checker in
+``tb/evr_crossing_checks.sv`` is bound to every instance of ``evr_async_fifo`` and ``evr_reset_handshake``, and
+it fails a run when a Gray pointer or a handshake state changes more than one bit at a source clock edge, except
+at a pointer clear, which happens while the other side is halted. Sign-off does not accept a bind in its bench,
+so ``make check-crossing`` builds the bench with the checker and repeats every bench run, and
+``make check-crossing-fault`` shows the checker failing on a write pointer that crosses in binary.
+
+The reset of a handshake side is not judged, and one reset step changes two bits: from ``RELEASED`` (01) to
+``HALT`` (10). The other side's synchronizer can then sample 00 or 11 once before it sees 10. We reasoned through
+that case but no model or test covers it. A side in ``RELEASED`` that samples 00 steps to ``RUN``, sees 10 at the
+next edge, so it never asserts ``active``, and halts. A side in ``CLEARED`` that samples 11 steps to ``RELEASED``
+and returns to ``CLEARED`` when it sees 10. In neither case does a transfer happen or a pointer clear early.
 
 No multicycle path is used, and no false path lies inside one clock.
 

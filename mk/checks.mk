@@ -77,3 +77,71 @@ check-clock-fault:
 
 check-current-density-fault:
 	$(call expect_rejection,$(CHECK_CURRENT_DENSITY),check-current-density,^FAIL current_density (VDD|VSS) Via4 at [0-9.]+% of its DC limit)
+
+# CROSSINGS
+# Sign-off rejects a bind in the bench, so the crossing checks of tb/evr_crossing_checks.sv run in
+# a build of their own, which repeats the bench's Verilator command and runs with that file added.
+CHECK_CROSSING_DIR ?= $(CHECKS_ROOT)/build/checks/crossing
+CHECK_CROSSING_JOBS ?= 4
+CHECK_CROSSING_FAULT_RUN ?= +test=workload
+
+CHECK_CROSSING_DESIGN = $(shell cd $(CHECKS_ROOT) && python3 -c 'import json; value = json.load(open("design.json"))$(1); \
+  print("\n".join(map(str, value)) if isinstance(value, list) else value)')
+CHECK_CROSSING_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(addsuffix .v,$(call CHECK_CROSSING_DESIGN,["macros"]))) tests/scan/sg13g2_clock_gates.v
+
+# $(1) folder, $(2) the FIFO source in place of rtl/evr_async_fifo.sv, $(3) plusargs, one run a line.
+# The C++ is compiled at -O0, because one generated file of about 20 MB takes minutes at -O1 and
+# the runs are short.
+define crossing_bench
+	@rm -rf $(1)/obj && mkdir -p $(1)
+	cd $(CHECKS_ROOT) && verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 --Mdir $(1)/obj --prefix Vbench \
+	  --top-module $(call CHECK_CROSSING_DESIGN,["bench"]["top"]) -o bench -Itb -Irtl -I. $(CHECK_CROSSING_MODELS) \
+	  $(patsubst rtl/evr_async_fifo.sv,$(2),$(call CHECK_CROSSING_DESIGN,["files"])) \
+	  $(call CHECK_CROSSING_DESIGN,["bench"]["files"]) tb/evr_crossing_checks.sv > $(1)/build.log 2>&1 || \
+	  { tail -n 20 $(1)/build.log; echo "FAIL crossing: the bench does not build"; exit 1; }
+	make -s -C $(1)/obj -f Vbench.mk -j $(CHECK_CROSSING_JOBS) OPT_FAST=-O0 OPT_GLOBAL=-O1 OBJCACHE= \
+	  > $(1)/compile.log 2>&1 || { tail -n 20 $(1)/compile.log; echo "FAIL crossing: the bench does not compile"; exit 1; }
+	@cd $(CHECKS_ROOT) && failed=0; \
+	while read -r arguments; do \
+	  name=$$(echo $$arguments | tr -d '+' | tr ' ' ','); \
+	  $(1)/obj/bench +verilator+seed+1 $$arguments +period_ns=$(call CHECK_CROSSING_DESIGN,["clocks"][0]["period_ns"]) \
+	    < /dev/null > $(1)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1)/$$name.log && \
+	    ! grep -q -E '^ERROR |%Error|BENCH FAIL' $(1)/$$name.log; then \
+	    echo "PASS crossing $$name"; \
+	  else \
+	    grep -E '^ERROR |%Error|BENCH FAIL' $(1)/$$name.log | head -n 5; \
+	    echo "FAIL crossing $$name (exit $$status, log $(1)/$$name.log)"; failed=1; \
+	  fi; \
+	done <<< "$(3)"; \
+	exit $$failed
+endef
+
+.PHONY: check-crossing check-crossing-fault check-crossing-fault-bench
+
+check-crossing:
+	$(call crossing_bench,$(CHECK_CROSSING_DIR)/bench,rtl/evr_async_fifo.sv,$$(cd $(CHECKS_ROOT) && \
+	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'))
+
+# The planted fault sends the write pointer across in binary.
+check-crossing-fault:
+	@mkdir -p $(CHECK_CROSSING_DIR)/fault
+	sed 's/write_gray_q <= write_binary_next ^ (write_binary_next >> 1);/write_gray_q <= write_binary_next;/' \
+	  $(CHECKS_ROOT)/rtl/evr_async_fifo.sv > $(CHECK_CROSSING_DIR)/fault/evr_async_fifo.sv
+	@! cmp -s $(CHECKS_ROOT)/rtl/evr_async_fifo.sv $(CHECK_CROSSING_DIR)/fault/evr_async_fifo.sv || \
+	  { echo "check-crossing-fault: the fault was not planted"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-crossing-fault-bench \
+	  > $(CHECK_CROSSING_DIR)/fault.log 2>&1; then \
+	  cat $(CHECK_CROSSING_DIR)/fault.log; echo "check-crossing-fault: the planted fault passed"; exit 1; fi
+	@cat $(CHECK_CROSSING_DIR)/fault.log
+	@grep -E '^ERROR .*u_write_pointer_check: write_gray_q stepped from [01]+ to [01]+ in one edge' \
+	  $(CHECK_CROSSING_DIR)/fault.log > /dev/null || \
+	  { echo "check-crossing-fault: the check failed for another reason"; exit 1; }
+	@echo "check-crossing-fault: the planted fault was rejected"
+
+check-crossing-fault-bench:
+	$(call crossing_bench,$(CHECK_CROSSING_DIR)/fault,$(CHECK_CROSSING_DIR)/fault/evr_async_fifo.sv,$(CHECK_CROSSING_FAULT_RUN))

@@ -41,6 +41,8 @@ step check-reset-x make --no-print-directory check-reset-x
 step check-reset-x-fault make --no-print-directory check-reset-x-fault
 step check-scan make --no-print-directory check-scan
 step check-scan-fault make --no-print-directory check-scan-fault
+step check-crossing make --no-print-directory check-crossing
+step check-crossing-fault make --no-print-directory check-crossing-fault
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
