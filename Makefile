@@ -47,9 +47,19 @@ ci:
 # The ECO's copy in build/evr/eco is the final layout.
 FINAL := build/evr/eco
 
+# Every own check runs even when the sign-off run fails, and the target fails if any of them did.
+SIGNOFF_OUT := build/signoff/evr
+SIGNOFF_CHECKS = "check-scan CHECK_SCAN_NETLIST=$(FINAL)/6_final.odb" \
+  "check-bist CHECK_BIST_NETLIST=$(FINAL)/6_final.v" \
+  "check-clock CHECK_SIGNOFF_RUN=$(SIGNOFF_OUT)" \
+  "check-current-density CHECK_SIGNOFF_RUN=$(SIGNOFF_OUT)" \
+  check-latency check-reset-x check-crossing check-floorplan
+
 signoff: eco views
 	cp build/evr/1_2_yosys.v $(FINAL)/1_2_yosys.v
-	$(SIGNOFF) run $(CONFIG) -D layout=$(FINAL) -j 8 --out build/signoff/evr
-	$(MAKE) --no-print-directory check-scan CHECK_SCAN_NETLIST=$(FINAL)/6_final.odb
-	$(MAKE) --no-print-directory check-bist CHECK_BIST_NETLIST=$(FINAL)/6_final.v
-	$(MAKE) --no-print-directory check-latency check-reset-x check-floorplan
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -D layout=$(FINAL) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -37,7 +37,7 @@ or routed estimates from the flow, RTL simulations, or the checks that `signoff 
 | current density at 1.25 times the workload | under 70% of the DC limit | 52.5% worst (a cell's Metal1 pin), vias 9.6% read per cut | `make check-current-density`, run 010 |
 | DRC and LVS | no marker | 7 DRC markers (one grid short, six TopMetal1 slit markers), LVS one VDD to VSS short | sign-off run, run 010 |
 | timing, every mode, slow and fast, extracted | no negative slack | setup -0.56 ns (func, bist), -0.14 ns (shift); hold -0.04 ns (shift, bist, fast) | sign-off run, run 010 |
-| cells | about 31,000 planned | 21,589 mapped without buffering, 34,990 in the flow netlist | `doc/specification.rst`, Budgets |
+| cells | about 31,000 planned | 21,589 mapped without buffering, 34,990 in the flow netlist | Specification of the event router, Budgets |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make function` |
 | coverage | 90% lines and branches | 99.7% lines, 99.0% branches | `make function` |
 
@@ -60,9 +60,15 @@ Open:
 - The first whole `signoff run` (run 010) failed slack, clocks, electrical, routing, DRC and LVS
   on the first routed layout; each miss stands in `signoff/pending` with its figure and cause.
   Power, IR, gate simulation, equivalence, coverage and mutants passed there.
-- RTL freeze has not been declared.
 - The design is flat, so no flat-timing script across levels applies.
 - The locked planned size (62,000 cells) is twice the requirements' estimate; see `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 8b6f94e, the last change to `rtl/`. Its netlist fixed the outline at 53%
+starting utilization: core 2386.56 x 1591.38 um, die 2406.72 x 1614.06 um, 1.500:1 (`make -f mk/flow.mk
+outline`, see Floorplan and power grid, Outline). A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Using it
 
