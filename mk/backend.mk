@@ -25,7 +25,7 @@ EVR_FINAL_INPUTS = $(EVR_BUILD)/.stamp-route $(EVR_BACKEND_SETTINGS) $(EVR_SCRIP
   $(EVR_SCRIPTS)/clock_report.tcl
 EVR_ECO_INPUTS = $(EVR_BUILD)/.stamp-final $(EVR_BACKEND_SETTINGS) $(EVR_SCRIPTS)/eco.tcl \
   $(EVR_SCRIPTS)/clock_report.tcl $(EVR_SCRIPTS)/post_final_report.tcl
-EVR_VIEWS_INPUTS = $(EVR_BUILD)/.stamp-final $(EVR_BACKEND_SETTINGS) $(EVR_SCRIPTS)/views.tcl
+EVR_VIEWS_INPUTS = $(EVR_BUILD)/.stamp-eco $(EVR_BACKEND_SETTINGS) $(EVR_SCRIPTS)/views.tcl
 
 .PHONY: cts route final eco views
 
@@ -68,11 +68,12 @@ do-eco:
 	$(MAKE) --no-print-directory -C $(EVR_FLOW_HOME) $(EVR_ECO_VARS) do-6_report do-gds
 
 # HAND-OFF VIEWS
-# Each Liberty view comes from a session with only its own corner loaded.
-EVR_VIEW_RUN = $(EVR_BACKEND_ORFS) run RUN_SCRIPT=$(EVR_SCRIPTS)/views.tcl \
-  EVR_VIEWS=$(EVR_VIEWS) EVR_VIEW_DB=$(EVR_BUILD)/6_final.odb EVR_VIEW_SDC=$(EVR_BUILD)/6_final.sdc
+# The views are of the final layout, the ECO's copy. Each Liberty view comes from a session with
+# only its own corner loaded.
+EVR_VIEW_RUN = $(EVR_BACKEND_ORFS) run RUN_SCRIPT=$(EVR_SCRIPTS)/views.tcl RESULTS_DIR=$(EVR_ECO) \
+  EVR_VIEWS=$(EVR_VIEWS) EVR_VIEW_DB=$(EVR_ECO)/6_final.odb EVR_VIEW_SDC=$(EVR_ECO)/6_final.sdc
 
-views: final
+views: eco
 	$(EVR_STAGE) $(EVR_BUILD)/.stamp-views $(EVR_VIEWS)/evr_fast.lib \
 	  --inputs $(EVR_VIEWS_INPUTS) --settings '$(EVR_BACKEND_VARS)' -- \
 	  $(EVR_BACKEND_MAKE) do-views
@@ -80,7 +81,7 @@ views: final
 
 do-views:
 	@mkdir -p $(EVR_VIEWS)
-	cp $(EVR_BUILD)/6_final.gds $(EVR_VIEWS)/evr.gds
+	cp $(EVR_ECO)/6_final.gds $(EVR_VIEWS)/evr.gds
 	$(EVR_VIEW_RUN) EVR_VIEW=layout RUN_LOG_NAME_STEM=views_layout
 	$(EVR_VIEW_RUN) EVR_VIEW=model CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(EVR_VIEW_RUN) EVR_VIEW=model CORNERS=fast RUN_LOG_NAME_STEM=views_fast

@@ -56,6 +56,12 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Buffers are only added or resized, never removed, so that every changed net can be found by its
 # cells below.
+# The clock nets get their own layers again, as in the route stage. Without them, the incremental
+# route and the detailed router left 104 wide-rule clock nets open that the ECO never touched
+# (sign-off routing check, with Min_Area stubs on Metal4 and Metal5).
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(EVR_CLOCK_LAYERS)
 remove_fillers
 global_route -start_incremental
 repair_design_helper
@@ -92,6 +98,13 @@ foreach inst [$block getInsts] {
     if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
       dict set changed [$net getName] $net
     }
+  }
+}
+# Wide-rule clock nets are routed again as a whole, as in the route stage, since the detailed
+# router left some of them open when it repaired them in place.
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    dict set changed [$net getName] $net
   }
 }
 puts "eco: [dict size $changed] nets to route again"
