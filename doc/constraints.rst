@@ -135,9 +135,8 @@ synthesized by Yosys from the whole RTL with the 14 macros. On both, ``signoff r
 constrained and exceptions in all three modes, and the crossing check passed on the second. Re-sourcing
 ``func.sdc`` with ``::clock_tree_built`` set gave every port delay a reference pin. With the camera link's budget
 cut to 4.0 ns and the reasons of the crossing exceptions removed, the early run failed sdc and exceptions. The
-early run passes in CI on every placed database, and the first whole sign-off run (run 010) passed sdc,
-constrained, exceptions, corners and crossings on the first routed layout, with slack misses that the run
-record lists.
+early run passes in CI on every placed database. The whole sign-off runs of run 010 and run 014 passed sdc,
+constrained, exceptions, corners and crossings on routed layouts, with slack misses that the run records list.
 
 Flow SDC after the clock tree
 -----------------------------

@@ -11,55 +11,57 @@ link, and read-back answers and rate reports leave on a status stream.
 The block is implemented flat in IHP SG13G2 as the level `evr`, with 14 SRAM macros (remap table, rate table,
 four fan-out banks, eight core queues) and about 35,000 standard cells.
 
-![Placed layout](runs/evr_placed.png)
+![Routed layout](runs/evr_routed.png)
 
 ## Targets and measured results
 
-Figures are from the runs named in `runs/`. The design is **not signed off**: no `signoff run` has given
-SIGNOFF PASS, the first routed layout (run 009) misses its clock targets, and the figures below are placed
-or routed estimates from the flow, RTL simulations, or the checks that `signoff run --only` has made.
+Figures are from the runs named in `runs/`. The design is **not signed off**: the latest whole
+`signoff run` (full3, run 014) gives SIGNOFF FAIL on slack and electrical, and our own clock check
+fails. Each miss stands in `signoff/pending` with its figure and cause.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, func, slow corner, placed | 8.695 ns (115 MHz), setup slack within -0.43 ns placed | +0.53 ns WNS, 0 TNS | run 008 |
-| scan shift and BIST modes, slow corner, placed | 50 ns and 8.695 ns | +0.84 ns and +0.53 ns WNS | run 008 |
-| hold, fast corner, placed, ideal clocks | 0 | -0.17 ns, all at SRAM inputs, repaired after the tree | run 008 |
-| camera clock | 10.0 ns (100 MHz), asynchronous | constrained, crossings bounded at 8.0 ns | early run on run 008 |
-| port budgets | camera 4.5 ns, status 3.5 ns, channels 4.8 / 4.4 ns, test 20% | in the SDC; early sign-off sdc, constrained, exceptions pass | early run on run 008 |
-| throughput | at least 100 M events/s | 100.000 (`FIGURE event_rate_meps`) | `make bench`, test=workload |
+| setup, func, slow corner, extracted | 8.695 ns (115 MHz), no negative slack | -0.221 ns WNS, -0.69 ns TNS (4 endpoints into queue 0's MEN) | sign-off full3, run 014 |
+| setup, shift and bist, slow corner | no negative slack | -0.426 ns (core_rst_n to queue 0's MEN through the test-mode bypass) | sign-off full3, run 014 |
+| setup, every mode, typical and fast | no negative slack | +1.645 ns typical and +2.527 ns fast (func); shift +3.132 and +5.147 ns | sign-off full3, run 014 |
+| hold, every mode | no negative slack | -0.016 ns at fast (one endpoint); +0.151 ns slow, +0.079 ns typical | sign-off full3, run 014 |
+| camera clock | 10.0 ns (100 MHz), asynchronous | met; crossings bounded at 8.0 ns, crossings check passes | sign-off full3, run 014 |
+| port budgets | camera 4.5 ns, status 3.5 ns, channels 4.8 / 4.4 ns, test 20% | in the SDC; sdc, constrained and exceptions pass; port skew 0.213 ns | sign-off full3, run 014 |
+| clock insertion and skew, macro pins counted | at most 3.0 ns, within 0.6 ns | 3.131 ns and 1.043 ns at slow, 1.481 and 0.547 ns at fast (missed) | `make check-clock`, full3, run 014 |
+| clock pin slew at typical | at most 150 ps | 51 ps | sign-off full3, run 014 |
+| throughput | at least 100 M events/s | 100.000 (`FIGURE event_rate_meps`) | `make bench`, test=workload; sign-off full3 |
 | latency, ingress register to queue write | at most 8 cycles | 8 (ordinary events and the event that opens a timestep) | `make check-latency` |
-| outline | 1.5:1 at 53% starting utilization | core 2384.16 x 1591.38 um (1.498:1), 55% placed | run 007, run 008 |
-| static IR drop per rail | 1.6% (19.2 mV) at the workload's power | 0.534% (6.41 mV, VSS) at 132.4 mW, routed | sign-off run, run 010 |
-| static IR drop at 1.25 times the workload | 2% | 0.67% (8.0 mV, VSS) | `make check-current-density`, run 010 |
-| clock insertion and skew, macro pins counted | at most 3.0 ns, within 0.6 ns | after the tree 2.66 / 0.56 ns; routed 3.26 / 1.00 ns at slow (missed) | run 009 |
-| core clock, func, slow corner, routed | 8.695 ns | -0.56 ns WNS after the ECO (missed, from the clock) | run 009 |
-| routing | no violation, no antenna | 0 router violations, 0 antenna violations | run 009 |
-| current density at 1.25 times the workload | under 70% of the DC limit | 52.5% worst (a cell's Metal1 pin), vias 9.6% read per cut | `make check-current-density`, run 010 |
-| DRC and LVS | no marker | 7 DRC markers (one grid short, six TopMetal1 slit markers), LVS one VDD to VSS short | sign-off run, run 010 |
-| timing, every mode, slow and fast, extracted | no negative slack | setup -0.56 ns (func, bist), -0.14 ns (shift); hold -0.04 ns (shift, bist, fast) | sign-off run, run 010 |
-| cells | about 31,000 planned | 21,589 mapped without buffering, 34,990 in the flow netlist | Specification of the event router, Budgets |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make function` |
-| coverage | 90% lines and branches | 99.7% lines, 99.0% branches | `make function` |
-
+| outline | 1.5:1 at 53% starting utilization | core 2386.56 x 1591.38 um (1.500:1), 54.8% placed, 56.9% routed | run 013, sign-off full3 |
+| static IR drop per rail | 1.6% (19.2 mV) at the workload's power | 0.521% (6.25 mV) at 132.9 mW | sign-off full3, run 014 |
+| static IR drop at 1.25 times the workload | 2% | 0.65% (7.82 mV, VSS) | `make check-current-density`, full3 |
+| current density at 1.25 times the workload | under 70% of the DC limit | 62.8% worst (a cell's Metal1 pin), vias 9.9% | `make check-current-density`, full3 |
+| DRC and LVS | no marker | DRC 0, LVS clean (macros are the kit's black boxes) | sign-off full3, run 014 |
+| routing, antennas | no violation | 0 router violations, antenna check passes | sign-off full3, run 014 |
+| slew, capacitance, fanout | Liberty and SDC limits | 2 capacitance misses at slow (two buf_1 cells, 325.5 and 310.1 fF against 300 fF) | sign-off full3, run 014 |
+| scan | 8 chains shift through the final netlist | 8 of 8 chains, 5,145 of 5,145 flops | `make check-scan` on the run 014 layout |
+| BIST | all 14 macros pass on the final netlist, a planted fault caught | pass in 5,139 cycles, stuck bit caught | `make check-bist` on the run 014 layout |
+| cells | about 31,000 planned | 35,572 synthesized, 27,587 logic cells, 5,145 registers | sign-off full3 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% (sign-off draw); 28 of 30 and 19 of 20 in `make function` | sign-off full3, `make function` |
+| coverage | 90% lines and branches | 100% lines and branches with three reasoned exclusions | sign-off full3 |
 
 ## Status
 
 Landed: the specification and interface note, the review table, two Murphi protocol models, a Python
-reference model, the full RTL (LANES = 8), a self-checking testbench of eleven runs with mutants and
-coverage in CI, constraints of the three modes, the flow through placement with our own floorplan,
-pins, grid and scan, the back end (own clock tree, routing, antenna repair, GDS, ECO, views), and our
-own checks for floorplan, scan, latency, four-state reset and netlist BIST.
+reference model, the full RTL (LANES = 8, frozen), a self-checking testbench of eleven runs with mutants
+and coverage in CI, crossing assertions, constraints of the three modes, the flow from synthesis to GDS
+with our own floorplan, pins, grid, scan, clock tree and two-round ECO, the hand-off views, and our own
+checks for floorplan, scan, latency, four-state reset, netlist BIST, clock, current density and
+crossings.
 
 Open:
 
-- The routed clock tree misses its insertion and skew targets at the slow corner, which costs setup
-  after routing (run 009). Clock nets on the upper metals with a wider rule brought the global-route
-  estimate to 2.45 ns and 0.69 ns (run 012); that change is not yet in the committed flow.
-- The fixes of run 011 (grid short, macro pin slew and load, test-mode repair) and the 28 um TopMetal1
-  tap straps are committed but have not been routed yet.
-- The first whole `signoff run` (run 010) failed slack, clocks, electrical, routing, DRC and LVS
-  on the first routed layout; each miss stands in `signoff/pending` with its figure and cause.
-  Power, IR, gate simulation, equivalence, coverage and mutants passed there.
+- The clock tree misses its insertion and skew targets at slow (run 014). The tree nets of the
+  north-west tap join sinks on both sides of the north bank row, and the router takes them round
+  it, two to five times their length, so that tap's leaves are about 0.5 ns later than the median.
+  A tree whose nets stay on one side of each macro row is the next change.
+- Setup at slow misses on the reset tree into queue 0's MEN pins, hold misses by 0.016 ns at one
+  endpoint, and two buffers are over their load (run 014). The ECO's second round (run 015) is meant
+  for these.
 - The design is flat, so no flat-timing script across levels applies.
 - The locked planned size (62,000 cells) is twice the requirements' estimate; see `signoff/pending`.
 
