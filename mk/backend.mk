@@ -23,9 +23,9 @@ EVR_ROUTE_INPUTS = $(EVR_BUILD)/.stamp-cts $(EVR_BACKEND_SETTINGS) $(EVR_SCRIPTS
   $(EVR_SCRIPTS)/post_detail_route.tcl
 EVR_FINAL_INPUTS = $(EVR_BUILD)/.stamp-route $(EVR_BACKEND_SETTINGS) $(EVR_SCRIPTS)/post_final_report.tcl \
   $(EVR_SCRIPTS)/clock_report.tcl
-EVR_ECO_INPUTS = $(EVR_BUILD)/.stamp-final $(EVR_BACKEND_SETTINGS) $(EVR_SCRIPTS)/eco.tcl \
+EVR_ECO_INPUTS = $(EVR_BUILD)/.stamp-final $(EVR_BACKEND_SETTINGS) $(EVR_ROOT)/mk/backend.mk $(EVR_SCRIPTS)/eco.tcl \
   $(EVR_SCRIPTS)/clock_report.tcl $(EVR_SCRIPTS)/post_final_report.tcl
-EVR_VIEWS_INPUTS = $(EVR_BUILD)/.stamp-eco $(EVR_BACKEND_SETTINGS) $(EVR_SCRIPTS)/views.tcl
+EVR_VIEWS_INPUTS = $(EVR_BUILD)/.stamp-eco $(EVR_BACKEND_SETTINGS) $(EVR_ROOT)/mk/backend.mk $(EVR_SCRIPTS)/views.tcl
 
 .PHONY: cts route final eco views
 
@@ -49,9 +49,11 @@ final: route
 # stream steps turn that into 6_final.odb and 6_final.gds there.
 EVR_BACKEND_MAKE = $(MAKE) --no-print-directory -f $(EVR_ROOT)/mk/backend.mk EVR_BUILD=$(EVR_BUILD) \
   EVR_BACKEND_CONFIG=$(EVR_BACKEND_CONFIG) EVR_BACKEND_CORES=$(EVR_BACKEND_CORES)
-EVR_ECO_RUN = $(EVR_BACKEND_ORFS) run RUN_SCRIPT=$(EVR_SCRIPTS)/eco.tcl \
-  RESULTS_DIR=$(EVR_ECO) LOG_DIR=$(EVR_ECO)/logs REPORTS_DIR=$(EVR_ECO)/reports OBJECTS_DIR=$(EVR_ECO)/objects \
-  EVR_ECO_INPUT=$(EVR_BUILD)/6_final.odb EVR_ECO_SDC=$(EVR_BUILD)/6_final.sdc
+# Sign-off read hold at fast 0.07 ns worse than the ECO's extraction on its first routed layout, so
+# the ECO repairs hold with a wider margin than the back end.
+EVR_ECO_RUN = $(EVR_BACKEND_ORFS) run RUN_SCRIPT=$(EVR_SCRIPTS)/eco.tcl HOLD_SLACK_MARGIN=0.10 \
+  EVR_ECO_DRIVER=sg13g2_buf_8 \
+  RESULTS_DIR=$(EVR_ECO) LOG_DIR=$(EVR_ECO)/logs REPORTS_DIR=$(EVR_ECO)/reports OBJECTS_DIR=$(EVR_ECO)/objects
 
 .PHONY: do-eco do-views
 
@@ -59,19 +61,27 @@ eco: final
 	$(EVR_STAGE) $(EVR_BUILD)/.stamp-eco $(EVR_ECO)/6_final.gds \
 	  --inputs $(EVR_ECO_INPUTS) --settings '$(EVR_ECO_VARS)' -- \
 	  $(EVR_BACKEND_MAKE) do-eco
-	@grep -E "^(timing|eco)" $(EVR_ECO)/logs/eco_repair.log
+	@grep -E "^(timing|eco)" $(EVR_ECO)/logs/eco_repair_1.log $(EVR_ECO)/logs/eco_repair_2.log
+
+# Two rounds: the first round's own routes change the loads that it repaired against, so the
+# second round starts from the first one's layout and extraction.
+EVR_ROUND_1 = EVR_ECO_INPUT=$(EVR_BUILD)/6_final.odb EVR_ECO_SDC=$(EVR_BUILD)/6_final.sdc
+EVR_ROUND_2 = EVR_ECO_INPUT=$(EVR_ECO)/6_final.odb EVR_ECO_SDC=$(EVR_ECO)/6_1_fill.sdc
 
 do-eco:
 	@mkdir -p $(EVR_ECO)
-	$(EVR_ECO_RUN) EVR_ECO_STEP=extract RUN_LOG_NAME_STEM=eco_extract
-	$(EVR_ECO_RUN) EVR_ECO_STEP=repair RUN_LOG_NAME_STEM=eco_repair
+	$(EVR_ECO_RUN) $(EVR_ROUND_1) EVR_ECO_STEP=extract RUN_LOG_NAME_STEM=eco_extract_1
+	$(EVR_ECO_RUN) $(EVR_ROUND_1) EVR_ECO_STEP=repair RUN_LOG_NAME_STEM=eco_repair_1
+	$(MAKE) --no-print-directory -C $(EVR_FLOW_HOME) $(EVR_ECO_VARS) do-6_report do-gds
+	$(EVR_ECO_RUN) $(EVR_ROUND_2) EVR_ECO_STEP=extract RUN_LOG_NAME_STEM=eco_extract_2
+	$(EVR_ECO_RUN) $(EVR_ROUND_2) EVR_ECO_STEP=repair RUN_LOG_NAME_STEM=eco_repair_2
 	$(MAKE) --no-print-directory -C $(EVR_FLOW_HOME) $(EVR_ECO_VARS) do-6_report do-gds
 
 # HAND-OFF VIEWS
 # The views are of the final layout, the ECO's copy. Each Liberty view comes from a session with
 # only its own corner loaded.
 EVR_VIEW_RUN = $(EVR_BACKEND_ORFS) run RUN_SCRIPT=$(EVR_SCRIPTS)/views.tcl RESULTS_DIR=$(EVR_ECO) \
-  EVR_VIEWS=$(EVR_VIEWS) EVR_VIEW_DB=$(EVR_ECO)/6_final.odb EVR_VIEW_SDC=$(EVR_ECO)/6_final.sdc
+  EVR_VIEWS=$(EVR_VIEWS) EVR_VIEW_DB=$(EVR_ECO)/6_final.odb EVR_VIEW_SDC=$(EVR_ECO)/6_1_fill.sdc
 
 views: eco
 	$(EVR_STAGE) $(EVR_BUILD)/.stamp-views $(EVR_VIEWS)/evr_fast.lib \
@@ -89,7 +99,7 @@ do-views:
 # LAYOUT PICTURE
 .PHONY: layout-image
 
-layout-image: final
-	EVR_IMAGE_GDS=$(EVR_BUILD)/6_final.gds EVR_IMAGE_PNG=$(EVR_BUILD)/evr_layout.png \
+layout-image: eco
+	QT_QPA_PLATFORM=offscreen EVR_IMAGE_GDS=$(EVR_ECO)/6_final.gds EVR_IMAGE_PNG=$(EVR_BUILD)/evr_layout.png \
 	  EVR_IMAGE_LYP=$(EVR_FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  klayout -z -r $(EVR_SCRIPTS)/layout_image.py

@@ -64,6 +64,35 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(EVR_CLOCK_LAYERS)
 remove_fillers
 global_route -start_incremental
+
+# DRIVERS OVER THEIR LIMITS
+# The resizer estimates new and changed nets from wire loads here (EST-0027). Every buffer that
+# drives a pin over its slew or capacitance limit in the extracted timing is sized up to
+# EVR_ECO_DRIVER first, since on the first routed layout two buf_1 cells of the reset tree drove
+# 325 fF against their 300 fF at sign-off.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set sized {}
+foreach line [split $violations "\n"] {
+  if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if { [llength $pin] == 0 } {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if { [string match sg13g2_buf_* $master] && $master ne $::env(EVR_ECO_DRIVER) \
+        && [get_full_name $cell] ni $sized } {
+      replace_cell $cell $::env(EVR_ECO_DRIVER)
+      lappend sized [get_full_name $cell]
+    }
+  }
+}
+puts "eco: [llength $sized] buffers sized up to $::env(EVR_ECO_DRIVER): $sized"
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold -skip_buffer_removal
