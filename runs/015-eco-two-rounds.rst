@@ -46,3 +46,51 @@ Fix
   repair then ended at +0.083 ns.
 - The ECO repairs hold with a margin of 0.10 ns (the back end keeps 0.05 ns). Round 2 added 38
   hold buffers.
+
+Results
+-------
+
+The flow's extraction of the second round's layout::
+
+   clock core_clk slow: insertion 3.134 ns, skew 1.049 ns (4492 pins, earliest 2.085, median 2.538)
+   timing slow: setup WNS 0.081 ns, TNS 0.000 ns; hold WNS 0.230 ns, TNS 0.000 ns
+   timing fast: setup WNS 2.613 ns, TNS 0.000 ns; hold WNS 0.096 ns, TNS 0.000 ns
+
+Sign-off run full4 (``-j 8``, 39 minutes)::
+
+   PASS  parasitics, routing, antenna, lvs (13 of 13), drc (0 markers), electrical checks of
+         slew, capacitance and fanout, clocks (slew 51 ps), crossings, ir (0.522%), power
+   FAIL  slack, electrical: only the pending rows of run 014, under which nothing failed any more
+   SIGNOFF FAIL evr (not signed off): 27 passed; failed: slack, electrical
+
+============================  ===============  ===============  ===============
+slack (ns), full4             slow             typical          fast
+============================  ===============  ===============  ===============
+setup func                    +0.010           +1.645           +2.528
+setup shift                   +0.741           +3.647           +5.222
+setup bist                    +0.010           +1.645           +2.528
+hold, every mode              +0.230           +0.172           +0.090
+============================  ===============  ===============  ===============
+
+======================================  ================  ================
+figure                                  run 014 (full3)   run 015 (full4)
+======================================  ================  ================
+setup WNS func / shift, slow (ns)       -0.221 / -0.426   +0.010 / +0.741
+hold WNS, fast (ns)                     -0.016            +0.090
+capacitance misses                      2                 0
+DRC markers                             0                 0
+cell area (um2)                         706,709           711,624
+power (mW)                              132.9             133.1
+======================================  ================  ================
+
+Our own checks on this layout: check-scan (8 of 8 chains, 5,145 flops) and check-bist (all 14
+macros, stuck bit caught) on its netlist, check-current-density (63.0% of the DC limit, 7.83 mV at
+1.25 times) and check-clock, which fails: insertion 3.134 ns and skew 1.049 ns at slow, bank 0's
+clock pins 0.230 ns after its row registers. The pending rows of run 014 were then removed, and
+the sign-off run was repeated on the same layout (run 016).
+
+Not checked
+-----------
+
+- The worst setup path at slow, the input port ch2_ready into queue 2's prefetch clock gate, is
+  met by 0.010 ns only. No margin was added for it.

@@ -15,53 +15,55 @@ four fan-out banks, eight core queues) and about 35,000 standard cells.
 
 ## Targets and measured results
 
-Figures are from the runs named in `runs/`. The design is **not signed off**: the latest whole
-`signoff run` (full3, run 014) gives SIGNOFF FAIL on slack and electrical, and our own clock check
-fails. Each miss stands in `signoff/pending` with its figure and cause.
+Figures are from the runs named in `runs/`. The design is **not signed off**. The whole `signoff run`
+on the final layout (full4, run 015) met timing in every mode and corner, with DRC 0 and LVS clean,
+and failed only on pending rows that it had itself cleared (the rerun with those rows removed is
+run 016). Our own clock check still fails, and it stands in `signoff/pending` with its figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, slow corner, extracted | 8.695 ns (115 MHz), no negative slack | -0.221 ns WNS, -0.69 ns TNS (4 endpoints into queue 0's MEN) | sign-off full3, run 014 |
-| setup, shift and bist, slow corner | no negative slack | -0.426 ns (core_rst_n to queue 0's MEN through the test-mode bypass) | sign-off full3, run 014 |
-| setup, every mode, typical and fast | no negative slack | +1.645 ns typical and +2.527 ns fast (func); shift +3.132 and +5.147 ns | sign-off full3, run 014 |
-| hold, every mode | no negative slack | -0.016 ns at fast (one endpoint); +0.151 ns slow, +0.079 ns typical | sign-off full3, run 014 |
-| camera clock | 10.0 ns (100 MHz), asynchronous | met; crossings bounded at 8.0 ns, crossings check passes | sign-off full3, run 014 |
-| port budgets | camera 4.5 ns, status 3.5 ns, channels 4.8 / 4.4 ns, test 20% | in the SDC; sdc, constrained and exceptions pass; port skew 0.213 ns | sign-off full3, run 014 |
-| clock insertion and skew, macro pins counted | at most 3.0 ns, within 0.6 ns | 3.131 ns and 1.043 ns at slow, 1.481 and 0.547 ns at fast (missed) | `make check-clock`, full3, run 014 |
-| clock pin slew at typical | at most 150 ps | 51 ps | sign-off full3, run 014 |
-| throughput | at least 100 M events/s | 100.000 (`FIGURE event_rate_meps`) | `make bench`, test=workload; sign-off full3 |
+| setup, func and bist, slow corner, extracted | 8.695 ns (115 MHz), no negative slack | +0.010 ns WNS, 0 TNS (port ch2_ready into a queue clock gate) | sign-off full4, run 015 |
+| setup, shift, slow corner | no negative slack | +0.741 ns | sign-off full4, run 015 |
+| setup, typical and fast corners | no negative slack | func and bist +1.645 / +2.528 ns, shift +3.647 / +5.222 ns | sign-off full4, run 015 |
+| hold, every mode | no negative slack | +0.230 ns slow, +0.172 ns typical, +0.090 ns fast | sign-off full4, run 015 |
+| camera clock | 10.0 ns (100 MHz), asynchronous | met; crossings bounded at 8.0 ns, crossings check passes | sign-off full4, run 015 |
+| port budgets | camera 4.5 ns, status 3.5 ns, channels 4.8 / 4.4 ns, test 20% | in the SDC; sdc, constrained, exceptions and clocks pass; port skew 0.222 ns | sign-off full4, run 015 |
+| clock insertion and skew, macro pins counted | at most 3.0 ns, within 0.6 ns | 3.134 ns and 1.049 ns at slow, 1.483 and 0.549 ns at fast (missed) | `make check-clock`, full4, run 015 |
+| clock pin slew at typical | at most 150 ps | 51 ps | sign-off full4, run 015 |
+| throughput | at least 100 M events/s | 100.000 (`FIGURE event_rate_meps`) | `make bench`, test=workload; sign-off full4 |
 | latency, ingress register to queue write | at most 8 cycles | 8 (ordinary events and the event that opens a timestep) | `make check-latency` |
-| outline | 1.5:1 at 53% starting utilization | core 2386.56 x 1591.38 um (1.500:1), 54.8% placed, 56.9% routed | run 013, sign-off full3 |
-| static IR drop per rail | 1.6% (19.2 mV) at the workload's power | 0.521% (6.25 mV) at 132.9 mW | sign-off full3, run 014 |
-| static IR drop at 1.25 times the workload | 2% | 0.65% (7.82 mV, VSS) | `make check-current-density`, full3 |
-| current density at 1.25 times the workload | under 70% of the DC limit | 62.8% worst (a cell's Metal1 pin), vias 9.9% | `make check-current-density`, full3 |
-| DRC and LVS | no marker | DRC 0, LVS clean (macros are the kit's black boxes) | sign-off full3, run 014 |
-| routing, antennas | no violation | 0 router violations, antenna check passes | sign-off full3, run 014 |
-| slew, capacitance, fanout | Liberty and SDC limits | 2 capacitance misses at slow (two buf_1 cells, 325.5 and 310.1 fF against 300 fF) | sign-off full3, run 014 |
-| scan | 8 chains shift through the final netlist | 8 of 8 chains, 5,145 of 5,145 flops | `make check-scan` on the run 014 layout |
-| BIST | all 14 macros pass on the final netlist, a planted fault caught | pass in 5,139 cycles, stuck bit caught | `make check-bist` on the run 014 layout |
-| cells | about 31,000 planned | 35,572 synthesized, 27,587 logic cells, 5,145 registers | sign-off full3 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% (sign-off draw); 28 of 30 and 19 of 20 in `make function` | sign-off full3, `make function` |
-| coverage | 90% lines and branches | 100% lines and branches with three reasoned exclusions | sign-off full3 |
+| outline | 1.5:1 at 53% starting utilization | core 2386.56 x 1591.38 um (1.500:1), 54.8% placed, 57.1% routed | run 013, sign-off full4 |
+| static IR drop per rail | 1.6% (19.2 mV) at the workload's power | 0.522% (6.26 mV) at 133.1 mW | sign-off full4, run 015 |
+| static IR drop at 1.25 times the workload | 2% | 0.65% (7.83 mV, VSS) | `make check-current-density`, full4 |
+| current density at 1.25 times the workload | under 70% of the DC limit | 63.0% worst (a cell's Metal1 pin), vias 9.9% | `make check-current-density`, full4 |
+| DRC and LVS | no marker | DRC 0, LVS clean (macros are the kit's black boxes) | sign-off full4, run 015 |
+| routing, antennas | no violation | 0 router violations, routing and antenna checks pass | sign-off full4, run 015 |
+| slew, capacitance, fanout | Liberty and SDC limits | all met | sign-off full4, run 015 |
+| scan | 8 chains shift through the final netlist | 8 of 8 chains, 5,145 of 5,145 flops | `make check-scan` on the run 015 layout |
+| BIST | all 14 macros pass on the final netlist, a planted fault caught | pass in 5,139 cycles, stuck bit caught | `make check-bist` on the run 015 layout |
+| four-state reset | no control output unknown after reset | 0 unknown samples | `make check-reset-x` |
+| crossings | one-bit steps of Gray pointers and handshake states | 11 of 11 bench runs with the checker pass | `make check-crossing` |
+| cells | about 31,000 planned | 35,572 synthesized, 27,587 logic cells, 5,145 registers | sign-off full4 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% (sign-off draw); 28 of 30 and 19 of 20 in `make function` | sign-off full4, `make function` |
+| coverage | 90% lines and branches | 100% lines and branches with three reasoned exclusions | sign-off full4 |
 
 ## Status
 
 Landed: the specification and interface note, the review table, two Murphi protocol models, a Python
 reference model, the full RTL (LANES = 8, frozen), a self-checking testbench of eleven runs with mutants
 and coverage in CI, crossing assertions, constraints of the three modes, the flow from synthesis to GDS
-with our own floorplan, pins, grid, scan, clock tree and two-round ECO, the hand-off views, and our own
-checks for floorplan, scan, latency, four-state reset, netlist BIST, clock, current density and
+with our own floorplan, pins, grid, scan, clock tree and a two-round ECO, the hand-off views, and our
+own checks for floorplan, scan, latency, four-state reset, netlist BIST, clock, current density and
 crossings.
 
 Open:
 
-- The clock tree misses its insertion and skew targets at slow (run 014). The tree nets of the
-  north-west tap join sinks on both sides of the north bank row, and the router takes them round
-  it, two to five times their length, so that tap's leaves are about 0.5 ns later than the median.
-  A tree whose nets stay on one side of each macro row is the next change.
-- Setup at slow misses on the reset tree into queue 0's MEN pins, hold misses by 0.016 ns at one
-  endpoint, and two buffers are over their load (run 014). The ECO's second round (run 015) is meant
-  for these.
+- The clock tree misses its insertion and skew targets at slow (`make check-clock`, run 015). The
+  tree nets of the north-west tap join sinks on both sides of the north bank row, and the router
+  takes them round it, two to five times their length, so that tap's leaves come about 0.5 ns after
+  the median. Bank 0's clock pins arrive after its row registers. A tree whose nets stay on one
+  side of each macro row is the next change. Timing is met with this tree.
+- Setup at slow is met by 0.010 ns only, on the input port ch2_ready into a queue's clock gate.
 - The design is flat, so no flat-timing script across levels applies.
 - The locked planned size (62,000 cells) is twice the requirements' estimate; see `signoff/pending`.
 
@@ -79,7 +81,10 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 Other targets: `make bench` (testbench on the RTL), `make place` (synthesis to placement in `build/evr`),
-`make early` (constraint checks on the placed database), `make model` (the protocol models, outside CI).
+`make early` (constraint checks on the placed database), `make model` (the protocol models, outside CI),
+and `make signoff`, which builds the layout from the committed files through the ECO and the hand-off
+views (about two and a half hours on 6 to 8 threads), runs `signoff run` on it and then every own check.
+A stage runs again only when the content of its inputs changes.
 
 Tools the project needs: the `signoff` command, which is the project's sign-off and the only judge of it
 (only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang,
