@@ -3,7 +3,7 @@ Runs
 
 Slow-corner setup (func / shift / bist) and fast-corner hold are placed figures with ideal clocks.
 Overflow is the global route estimate on the placed database, and for a routed run the global
-route's own. For runs 010, 014 and 015 the slacks, DRC and area are sign-off's (extracted, the kit's deck);
+route's own. For runs 010 and 014 to 016 the slacks, DRC and area are sign-off's (extracted, the kit's deck);
 otherwise DRC is the router's violation count. Area is the standard cell area, without macros.
 
 ===  =====================================  =====  ========================  =============  =========  ========  ===  ==========  ===========
@@ -24,4 +24,5 @@ run  change                                 stage  WNS func/shift/bist (ns)  TNS
 013  frozen outline, register groups (B0)   grt    +0.07 (func, grt)         0              -0.05      0         n/r  n/r         57%
 014  frozen design routed, ECO clock fix    final  -0.22 / -0.43 / -0.43     -0.69          -0.02      0         0    706,709     56.9%
 015  ECO in two rounds, drivers sized up    final  +0.01 / +0.74 / +0.01     0              +0.09      0         0    711,624     57.1%
+016  sign-off rerun, SIGNOFF PASS           final  +0.01 / +0.74 / +0.01     0              +0.09      0         0    711,624     57.1%
 ===  =====================================  =====  ========================  =============  =========  ========  ===  ==========  ===========
