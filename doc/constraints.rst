@@ -120,10 +120,20 @@ so ``make check-crossing`` builds the bench with the checker and repeats every b
 ``make check-crossing-fault`` shows the checker failing on a write pointer that crosses in binary.
 
 The reset of a handshake side is not judged, and one reset step changes two bits: from ``RELEASED`` (01) to
-``HALT`` (10). The other side's synchronizer can then sample 00 or 11 once before it sees 10. We reasoned through
-that case but no model or test covers it. A side in ``RELEASED`` that samples 00 steps to ``RUN``, sees 10 at the
-next edge, so it never asserts ``active``, and halts. A side in ``CLEARED`` that samples 11 steps to ``RELEASED``
-and returns to ``CLEARED`` when it sees 10. In neither case does a transfer happen or a pointer clear early.
+``HALT`` (10). The other side's synchronizer can then sample 00 or 11 once before it sees 10.
+``make check-reset-handshake`` runs both FIFOs in Icarus with their reset synchronizers connected as in the block.
+At the edge where the other side's first synchronizer stage samples the step, the bench forces that stage to 00 or
+11 and releases it at once, so the handshake sees the value for exactly one cycle. A sweep of reset offsets and
+clock phases brings the step to the other side in ``RUN`` and, on ``cam_clk`` only, in ``RELEASED``. It never
+arrives in ``CLEARED``, because the reset side spends at least two of its own cycles in ``CLEARED`` and
+``RELEASED``, which is longer than one cycle of either clock. A side in ``RELEASED`` that reads 00 steps to
+``RUN`` and halts at the next edge with ``active`` low, and one that reads 11 waits in ``RELEASED``. A side in
+``RUN`` halts on 11 as it would on 10, and on 00 it runs one more cycle as it would on 01. The check passes, with
+648 of 972 steps glitched. No side is active or moves a word after the glitch until the handshake completes, the
+read outputs hold, no word is lost or repeated, and no clear moves a pointer while the other side is not halted.
+The reset side does assert its clear while the other side is already in ``RELEASED`` or ``RUN``, because it still
+sees that side's ``CLEARED``, but its pointer is zero then. ``make check-reset-handshake-fault`` takes the halt
+from the whole ``HALT`` code instead of bit 1, and the bench then fails in the glitch cycle of 11.
 
 No multicycle path is used, and no false path lies inside one clock.
 

@@ -145,3 +145,49 @@ check-crossing-fault:
 
 check-crossing-fault-bench:
 	$(call crossing_bench,$(CHECK_CROSSING_DIR)/fault,$(CHECK_CROSSING_DIR)/fault/evr_async_fifo.sv,$(CHECK_CROSSING_FAULT_RUN))
+
+# RESET HANDSHAKE
+# Icarus runs both FIFOs with their reset synchronizers, as the block connects them, and settles the
+# first synchronizer stage of the side that is not reset to 00 or 11 at the peer's two-bit step.
+CHECK_RESET_HANDSHAKE_DIR ?= $(CHECKS_ROOT)/build/checks/reset_handshake
+CHECK_RESET_HANDSHAKE_SOURCES = rtl/evr_sync.sv rtl/evr_reset_sync.sv rtl/evr_async_fifo.sv \
+  tests/reset_handshake/evr_reset_handshake_tb.sv
+
+# $(1) folder, $(2) the handshake source in place of rtl/evr_reset_handshake.sv
+define reset_handshake_bench
+	@mkdir -p $(1)
+	cd $(CHECKS_ROOT) && iverilog -g2012 -o $(1)/bench.vvp -s evr_reset_handshake_tb $(2) \
+	  $(CHECK_RESET_HANDSHAKE_SOURCES) > $(1)/compile.log 2>&1 || \
+	  { cat $(1)/compile.log; echo "FAIL reset_handshake: the bench does not compile"; exit 1; }
+	@cd $(CHECKS_ROOT) && status=0; timeout 300 vvp -n $(1)/bench.vvp > $(1)/run.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|COVER) ' $(1)/run.log; \
+	verdict=$$(grep -E '^(PASS|FAIL) reset_handshake ' $(1)/run.log | tail -n 1); \
+	echo "log $(1)/run.log"; \
+	echo "$${verdict:-FAIL reset_handshake: no verdict, vvp exit $$status}"; \
+	[ $$status -eq 0 ] && echo "$$verdict" | grep -q '^PASS ' && ! grep -q -E '^(ERROR|FAIL) ' $(1)/run.log
+endef
+
+.PHONY: check-reset-handshake check-reset-handshake-fault check-reset-handshake-fault-bench
+
+check-reset-handshake:
+	$(call reset_handshake_bench,$(CHECK_RESET_HANDSHAKE_DIR)/clean,rtl/evr_reset_handshake.sv)
+
+# The planted fault takes a halted peer from the whole HALT code instead of its halted bit. The two
+# differ only while the synchronizer shows 11 during the step.
+check-reset-handshake-fault:
+	@mkdir -p $(CHECK_RESET_HANDSHAKE_DIR)/fault
+	sed 's/assign active = (state == RUN) && !stop && !peer_halted;/assign active = (state == RUN) \&\& !stop \&\& peer != HALT;/' \
+	  $(CHECKS_ROOT)/rtl/evr_reset_handshake.sv > $(CHECK_RESET_HANDSHAKE_DIR)/fault/evr_reset_handshake.sv
+	@! cmp -s $(CHECKS_ROOT)/rtl/evr_reset_handshake.sv $(CHECK_RESET_HANDSHAKE_DIR)/fault/evr_reset_handshake.sv || \
+	  { echo "check-reset-handshake-fault: the fault was not planted"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-handshake-fault-bench \
+	  > $(CHECK_RESET_HANDSHAKE_DIR)/fault.log 2>&1; then \
+	  cat $(CHECK_RESET_HANDSHAKE_DIR)/fault.log; echo "check-reset-handshake-fault: the planted fault passed"; exit 1; fi
+	@cat $(CHECK_RESET_HANDSHAKE_DIR)/fault.log
+	@grep -E '^FAIL reset_handshake [0-9]+ errors, first: .*glitch 11.* in RUN (moved a word|was active) in the glitch cycle' \
+	  $(CHECK_RESET_HANDSHAKE_DIR)/fault.log > /dev/null || \
+	  { echo "check-reset-handshake-fault: the check failed for another reason"; exit 1; }
+	@echo "check-reset-handshake-fault: the planted fault was rejected"
+
+check-reset-handshake-fault-bench:
+	$(call reset_handshake_bench,$(CHECK_RESET_HANDSHAKE_DIR)/fault,$(CHECK_RESET_HANDSHAKE_DIR)/fault/evr_reset_handshake.sv)

@@ -39,6 +39,8 @@ step check-latency make --no-print-directory check-latency
 step check-latency-fault make --no-print-directory check-latency-fault
 step check-reset-x make --no-print-directory check-reset-x
 step check-reset-x-fault make --no-print-directory check-reset-x-fault
+step check-reset-handshake make --no-print-directory check-reset-handshake
+step check-reset-handshake-fault make --no-print-directory check-reset-handshake-fault
 step check-scan make --no-print-directory check-scan
 step check-scan-fault make --no-print-directory check-scan-fault
 step check-crossing make --no-print-directory check-crossing
