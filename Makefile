@@ -8,6 +8,7 @@ include mk/flow.mk
 include mk/backend.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/views.mk
 
 .PHONY: help bench function early model-test vectors ci signoff
 

@@ -78,6 +78,21 @@ check-clock-fault:
 check-current-density-fault:
 	$(call expect_rejection,$(CHECK_CURRENT_DENSITY),check-current-density,^FAIL current_density (VDD|VSS) Via4 at [0-9.]+% of its DC limit)
 
+# HAND-OFF VIEWS
+# Port budgets count from the mean clock arrivals of a sign-off run, which must have judged the layout
+# that the views were written from.
+CHECK_VIEWS_DIR ?= $(CHECKS_ROOT)/build/evr/views
+CHECK_VIEWS = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_views.py $(CHECK_VIEWS_DIR) \
+  --signoff-run $(CHECK_SIGNOFF_RUN)
+
+.PHONY: check-views check-views-fault
+
+check-views:
+	$(CHECK_VIEWS)
+
+check-views-fault:
+	$(call expect_rejection,$(CHECK_VIEWS),check-views,^FAIL lef pin cam_valid on TopMetal2)
+
 # CROSSINGS
 # Sign-off rejects a bind in the bench, so the crossing checks of tb/evr_crossing_checks.sv run in
 # a build of their own, which repeats the bench's Verilator command and runs with that file added.

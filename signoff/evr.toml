@@ -102,3 +102,14 @@ workload = "test=workload"
 # (power_sources.toml) from the grid that it built.
 sources.VDD = [["TopMetal1", 585.68, 1609.06], ["TopMetal1", 585.68, 5.00], ["TopMetal1", 1187.36, 807.03], ["TopMetal1", 1789.04, 1609.06], ["TopMetal1", 1789.04, 5.00]]
 sources.VSS = [["TopMetal1", 617.68, 1609.06], ["TopMetal1", 617.68, 5.00], ["TopMetal1", 1219.36, 807.03], ["TopMetal1", 1821.04, 1609.06], ["TopMetal1", 1821.04, 5.00]]
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models are compared with those that make views writes. make signoff
+# passes the ECO folder as layout, and the views lie beside it.
+[[rebuilt]]
+committed = "views/evr.lef"
+built = "$layout/../views/evr.lef"
+
+[[rebuilt]]
+committed = "views/evr_*.lib"
+built = "$layout/../views/evr_*.lib"

@@ -1,0 +1,310 @@
+Integration notes
+=================
+
+The event router is one flat hard block, ``evr``, of 2406.72 x 1614.06 um in IHP SG13G2. It uses Metal1
+to TopMetal1 over the whole outline and leaves TopMetal2 to the chip. Signal pins sit on the die edge, on
+Metal2 to the north and south and on Metal3 to the west and east. Each supply rail is fed from five
+TopMetal2 taps of the chip. The block has two clocks, ``core_clk`` at 115 MHz and ``cam_clk`` at 100 MHz,
+which are asynchronous to each other. Port behaviour is in "Interface of the event router" and is not
+repeated here.
+
+Every figure names the run that produced it. The figures come from the layout of run 015, which sign-off run
+full4 judged and full5 judged again (run 016). Figures marked "views 015" come from the hand-off views that
+``make views`` wrote from that layout. They will change with the final layout, and each one will then be
+replaced by the figure from the final run.
+
+Views
+-----
+
+``make views`` writes the views from the final layout into ``build/evr/views``. Each Liberty view and each
+mode's SDC comes from an OpenROAD session of its own, and each Liberty session loads only its own corner.
+
+=============================================  ==============================================================
+file                                           content
+=============================================  ==============================================================
+``evr.gds``                                    layout, the ECO's ``6_final.gds``
+``evr.lef``                                    abstract: outline, pins, obstructions on Metal1 to TopMetal1
+``evr_slow.lib``                               timing model at slow_1p08V_125C
+``evr_typ.lib``                                timing model at typ_1p20V_25C
+``evr_fast.lib``                               timing model at fast_1p32V_m40C
+``evr.v``                                      final netlist without physical-only cells (fill and decap)
+``evr_slow.spef``, ``evr_typ.spef``,           parasitics from the nominal rules, with capacitance times 1.12,
+``evr_fast.spef``                              1 and 0.88
+``evr_func.sdc``, ``evr_shift.sdc``,           constraints of each mode, port delays against a named
+``evr_bist.sdc``                               register clock pin
+=============================================  ==============================================================
+
+The LEF and the three Liberty files are also committed under ``views/`` by ``make views-commit``. Each
+begins with a comment line that names ``make views``, and sign-off's rebuilt check compares the committed
+copies with the ones that ``make signoff`` builds. ``make check-views`` reads the views as described
+below and fails on a pin off its side or layer, a missing port or supply tap, a shape on TopMetal2, or an
+arc that misses its budget.
+
+Note the following for tools that read the views:
+
+- The SPEF files carry the corner scale in ``*C_UNIT`` (1.12 PF at slow and 0.88 PF at fast), because the
+  platform has one set of nominal extraction rules.
+- The Liberty models were written with the test ports held at 0, so ``test_mode``, ``scan_en`` and
+  ``bist_start`` have no arcs. ``st_data[31]`` is always 0 and has no arc either.
+- VDD and VSS are ``pg_pin`` groups with a voltage map, and the cell area is the outline, 3,884,590 um2.
+- The SDC files were read on the extracted layout with the tree built. Their port delays name one register
+  clock pin near the clock's mean arrival as ``-reference_pin``, so they time the block alone, not the chip.
+
+Outline and pins
+----------------
+
+The die is 2406.72 x 1614.06 um and the core 2386.56 x 1591.38 um, with the long edges north and south (see
+"Floorplan and power grid", Outline). Every signal pin is a 0.20 x 0.72 um rectangle that touches its die
+edge. Positions are pin centres, measured from the south-west corner along the edge (views 015).
+
+======  ======  ==============================================  ======================  ==========
+side    layer   pins, in order along the edge                   position (um)           pitch (um)
+======  ======  ==============================================  ======================  ==========
+north   Metal2  ``ch0_ready``, ``ch0_ack``, ``ch0_valid``,      x 736.80 to 834.72      2.88
+                ``ch0_data[0]`` to ``ch0_data[31]``
+north   Metal2  channel 1, in the same order                    x 1088.16 to 1186.08    2.88
+north   Metal2  ``core_clk``, ``core_rst_n``                    x 1198.56 and 1208.16   9.60
+north   Metal2  channel 2, in the same order                    x 1670.40 to 1768.32    2.88
+north   Metal2  channel 3, in the same order                    x 2021.76 to 2119.68    2.88
+south   Metal2  channels 4 to 7, as channels 0 to 3             as channels 0 to 3      2.88
+west    Metal3  ``st_ready``, ``st_valid``, ``st_data[0]`` to   y 633.36 to 799.68      5.04
+                ``st_data[31]``
+west    Metal3  ``cam_clk``, ``cam_rst_n``                      y 804.72 and 809.76     5.04
+west    Metal3  ``cam_valid``, ``cam_ready``, ``cam_data[0]``   y 814.38 to 981.12      5.04
+                to ``cam_data[31]``
+east    Metal3  ``scan_in[k]`` and ``scan_out[k]`` for k = 0    see below               10.08
+                to 6, one pair a seventh of the core height
+east    Metal3  ``scan_in[7]``, ``scan_out[7]``, ``scan_en``,   y 890.40 to 950.88      10.08
+                ``test_mode``, ``bist_start``, ``bist_done``,
+                ``bist_fail``
+======  ======  ==============================================  ======================  ==========
+
+``scan_in[k]`` lies at y = 120.12, 347.34, 574.56, 802.20, 1029.42, 1256.64 and 1483.86 um for k = 0 to 6,
+and ``scan_out[k]`` 10.08 um north of it.
+
+Pins are snapped to their own tracks one at a time, so on the west edge a few steps are 4.62 or 5.46 um
+(for example ``cam_rst_n`` to ``cam_valid``). The chip should take the positions from the LEF.
+
+The obstructions cover Metal1 to TopMetal1 over the whole outline. The chip can route over the block on
+TopMetal2 only, and it reaches the pins from outside the outline on their own layers.
+
+Supply
+------
+
+Taps
+~~~~
+
+Each rail enters at five TopMetal2 taps of the chip: at the quarter points of the north and south edges and
+at the die centre. Under each tap the block has a pair of TopMetal1 tap column straps, 28 um wide and 4 um
+apart, which run the full die height. The VDD strap lies west of the column centre and the VSS strap east
+of it. Sign-off's IR analysis feeds each rail at a 28 x 28 um square of its strap at each tap (full5).
+
+====  ======================  =====================================
+rail  strap x (um)            tap centres (um)
+====  ======================  =====================================
+VDD   571.68 to 599.68        (585.68, 5.00), (585.68, 1609.06)
+VDD   1173.36 to 1201.36      (1187.36, 807.03)
+VDD   1775.04 to 1803.04      (1789.04, 5.00), (1789.04, 1609.06)
+VSS   603.68 to 631.68        (617.68, 5.00), (617.68, 1609.06)
+VSS   1205.36 to 1233.36      (1219.36, 807.03)
+VSS   1807.04 to 1835.04      (1821.04, 5.00), (1821.04, 1609.06)
+====  ======================  =====================================
+
+The LEF gives every TopMetal1 strap of the mesh as part of the VDD and VSS pins, but the chip must land its
+TopMetal2 straps only on the ten tap squares, because the drop figures below assume exactly these feed
+points. Each landing needs TopVia2 cuts for the tap current (below) at no more than 7.0 mA a cut, which is
+70% of the technology's DC limit.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power is that of the peak workload of the testbench (``test=workload``: events at the camera link's full
+rate, full fan-out to all eight cores, every queue writing and draining), at the typical corner.
+
+============================================  ======================  =======================================
+figure                                        value                   run
+============================================  ======================  =======================================
+power, total                                  133.1 mW                sign-off full4 and full5
+power of the SRAM macros                      75.2 mW                 sign-off full4
+power of the clock network                    20.5 mW                 sign-off full4
+current of a rail at 1.20 V                   110.9 mA                full4, from the total
+current of a rail at 1.25 times               138.6 mA                full4, from the total
+mean current of a tap at 1.25 times           27.7 mA                 full4, from the total over five taps
+largest tap strap current at 1.25 times       25.3 mA (VSS)           ``make check-current-density``, full4
+static drop at the workload, VDD and VSS      5.63 and 6.26 mV        ``make check-current-density``, full4
+                                              (0.47 and 0.52%)
+static drop at 1.25 times, VDD and VSS        7.04 and 7.83 mV        ``make check-current-density``, full4
+                                              (0.59 and 0.65%)
+worst current density at 1.25 times           63.0% of the DC limit   ``make check-current-density``, full4
+worst via current density at 1.25 times       9.9% of the DC limit    ``make check-current-density``, full4
+============================================  ======================  =======================================
+
+The specification's limit is 2% at 1.25 times the workload. The block takes 0.65% of it, so the chip's grid
+from its supply to the ten taps may drop at most 1.35% (16.2 mV) at 1.25 times, if the limit covers both
+levels. The current density limit is 70%, and the worst point is a cell's Metal1 pin.
+
+Clocks
+------
+
+``core_clk`` enters at the north centre and ``cam_clk`` in the middle of the west edge. Both trees are
+inside the block and are propagated in the views. The port budgets count from the mean clock arrival at
+the block's registers, so the chip's branch to the neuron cores' port flops (and to the camera receiver's
+and status receiver's flops) must arrive at the same time as this mean.
+
+==========  ======  ==================  ======================  ==================
+clock       corner  mean arrival (ns)   Liberty clock tree      run
+                                        path, min to max (ns)
+==========  ======  ==================  ======================  ==================
+core_clk    slow    2.445               1.964 to 2.972          full4, views 015
+core_clk    typ     1.595               1.277 to 1.985          full4, views 015
+core_clk    fast    1.118               0.887 to 1.413          full4, views 015
+cam_clk     slow    0.794               0.749 to 1.019          full4, views 015
+cam_clk     typ     0.499               0.477 to 0.645          full4, views 015
+cam_clk     fast    0.338               0.324 to 0.437          full4, views 015
+==========  ======  ==================  ======================  ==================
+
+The registers on port paths lie within 0.222 ns of the mean (sign-off full4, port skew). The tree does not
+meet the specification's insertion and skew targets at slow: ``make check-clock`` reads an insertion of
+3.134 ns against 3.0 ns and a skew of 1.049 ns against 0.6 ns, macro clock pins included, and 1.483 ns and
+0.549 ns at fast (run 015). This miss stands in the open items of the sign-off configuration.
+
+Interface timing
+----------------
+
+``make check-views`` reads each Liberty view against the budgets of the constraints (camera link 4.5 ns,
+status stream 3.5 ns, channels 4.8 ns out and 4.4 ns in, test pins 20% of the period). An input must meet
+its setup arc when the chip launches it its budget after the mean arrival, and its hold arc when it
+changes right at the mean arrival. An output must reach a chip register, clocked at the mean arrival, its
+budget before the next edge, with 20 fF of load. Setup uncertainty (3%) and 50 ps of hold uncertainty are
+taken off. The table gives the worst port of each interface (views 015, with the mean arrivals of full4).
+The late arc is the setup arc of an input or the clock to output of an output, and the early arc is the hold
+arc of an input or the faster clock to output of an output.
+
+==============  ======  ==============================  ==========  ==========================  ==========
+interface       corner  late arc (ns)                   margin      early arc (ns)              margin
+                                                        (ns)                                    (ns)
+==============  ======  ==============================  ==========  ==========================  ==========
+camera link     slow    ``cam_valid`` setup 0.479       +3.927      ``cam_data[26]`` 0.216      +0.528
+camera link     typ     ``cam_valid`` setup 0.273       +4.428      ``cam_data[26]`` 0.163      +0.286
+camera link     fast    ``cam_valid`` setup 0.155       +4.707      ``cam_data[26]`` 0.133      +0.155
+status stream   slow    ``st_ready`` setup 1.972        +3.433      ``st_data[26]`` 1.287       +0.443
+status stream   typ     ``st_ready`` setup 1.198        +4.504      ``st_data[5]`` 0.805        +0.256
+status stream   fast    ``st_ready`` setup 0.720        +5.142      ``st_data[5]`` 0.543        +0.155
+channels out    slow    ``ch6_valid`` 4.357             +1.722      ``ch2_data[9]`` 2.802       +0.307
+channels out    typ     ``ch6_valid`` 2.716             +2.513      ``ch2_data[9]`` 1.818       +0.173
+channels out    fast    ``ch6_valid`` 1.785             +2.967      ``ch5_data[28]`` 1.252      +0.085
+channels in     slow    ``ch2_ready`` setup 1.266       +0.323      ``ch3_ready`` 1.548         +0.848
+channels in     typ     ``ch2_ready`` setup 0.594       +1.845      ``ch3_ready`` 1.039         +0.506
+channels in     fast    ``ch2_ready`` setup 0.252       +2.664      ``ch3_ready`` 0.754         +0.314
+test pins       slow    ``scan_in[0]`` setup -0.769     +5.019      ``scan_out[0]`` 3.071       +0.575
+test pins       typ     ``scan_in[0]`` setup -0.576     +5.676      ``bist_done`` 1.942         +0.297
+test pins       fast    ``scan_in[0]`` setup -0.456     +6.033      ``scan_out[2]`` 1.312       +0.144
+==============  ======  ==============================  ==========  ==========================  ==========
+
+These margins count from the mean arrival without on-chip variation. Sign-off launches the input from the
+late arrival of its reference register (2.568 ns, against the mean of 2.445 ns) with 5% derates on the
+path, and it found only +0.010 ns of setup slack on ``ch2_ready`` at slow (full4), against +0.323 ns here.
+The chip must therefore keep ``chN_ready`` within its 4.4 ns budget with its own derates included. The model holds one clock to output arc per corner, so the output hold margins use the faster of
+the rising and falling arcs and are optimistic by the early derate.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each is synchronized in its own domain on
+assertion and on release. The chip must keep a domain's clock running for at least 8 cycles while its
+reset is low. Either reset can be asserted alone. Transfers resume only after both domains are out of
+reset and each side of the two FIFOs has seen the other's release (see "Interface of the event router",
+Resets).
+
+On a core reset the core side refuses every transfer in the first cycle of the synchronized reset, and the
+core logic is reset one cycle later. On release the logic leaves reset first. ``cam_ready`` falls within
+four cycles of either reset pin. The ports meanwhile behave as follows.
+
+==========================  ======================================  ======================================
+port                        ``cam_rst_n`` low alone                 ``core_rst_n`` low alone
+==========================  ======================================  ======================================
+``cam_ready``               low                                     low
+``st_valid``                low, status FIFO emptied                low, status FIFO emptied
+``chN_valid``               unchanged, the queues drain             low, the queues are emptied
+``chN_ack``                 counted as usual                        ignored
+tables in the SRAMs         kept                                    kept, routing disabled until the host
+                                                                    configures the block again
+==========================  ======================================  ======================================
+
+After power-up the outputs of a domain are unknown until its reset has been low for four cycles of its
+clock. A word offered in the first cycle after a reset ends is accepted as soon as ``cam_ready`` is high.
+
+A neuron core that is reset after it has taken a barrier marker never acknowledges it. The host must then
+write a 1 to that core's bit of ``ACK_STATE`` while the core is held in reset, or balancing moves wait.
+
+Test
+----
+
+In functional mode the chip ties ``test_mode``, ``scan_en`` and ``bist_start`` low, as the Liberty views
+assume.
+
+Scan
+~~~~
+
+There are eight chains. Chains 0 to 6 are on ``core_clk`` and chain 7 on ``cam_clk``, so no chain mixes
+clocks. ``make check-scan`` shifted a marker through every chain of the run 015 layout's netlist.
+
+==========  ==========  ======================================  ==========
+chain       clock       ports                                   flops
+==========  ==========  ======================================  ==========
+0 to 5      core_clk    ``scan_in[k]``, ``scan_out[k]``         635 each
+6           core_clk    ``scan_in[6]``, ``scan_out[6]``         636
+7           cam_clk     ``scan_in[7]``, ``scan_out[7]``         699
+==========  ==========  ======================================  ==========
+
+The shift procedure, as ``make check-scan`` runs it:
+
+1. Hold ``test_mode`` and ``scan_en`` high, ``bist_start`` low, and both resets high. In test mode the
+   reset pins reach every register through the bypass, so a low reset clears the chains.
+2. Run ``core_clk`` and ``cam_clk`` at 20 MHz (50 ns). The check runs them in phase from one source.
+3. Change ``scan_in`` after each falling edge. The chains shift at the rising edge.
+4. Read ``scan_out`` before the next rising edge. A full load takes 699 shifts, the length of chain 7, so
+   the patterns of the shorter chains are padded at the front.
+
+Capture was not simulated, and sign-off full4 did not time the change of ``scan_en`` between shift and
+capture.
+
+Memory BIST
+~~~~~~~~~~~
+
+All 14 SRAMs are tested at once at ``core_clk`` through their BIST ports with March C-.
+
+1. Hold ``test_mode`` high and ``scan_en`` low, with both resets released.
+2. Raise ``bist_start``. The sequencer takes it through a two-flop synchronizer, so the check holds it high
+   for four cycles. A rising edge during a run or with ``test_mode`` low is ignored.
+3. During the run ``cam_ready`` and every ``chN_valid`` are low, and words in the FIFOs, the pipeline and
+   the queues are lost.
+4. ``bist_done`` rises 5,139 ``core_clk`` cycles after ``bist_start`` (44.7 us at 8.695 ns) and stays high.
+   ``bist_fail`` is then valid, and ``BIST_RESULT`` holds a flag for each macro until the next start or a
+   core reset.
+5. The tables are undefined after the run, and routing is disabled, so the host configures the block again.
+
+``make check-bist`` ran this on the final netlist of run 015: all macros passed in 5,139 cycles, and a stuck
+output bit planted in bank 2 set ``bist_fail``.
+
+Estimates and what was not run
+------------------------------
+
+The following figures rest on the SRAMs' abstract or typical-only models and are estimates:
+
+- Power (133.1 mW, of which 75.2 mW in the SRAMs) is at the typical corner only, from the SRAMs' Liberty
+  energies, with activity from a run without cell delays, so glitch power is left out.
+- Drop and current density place each SRAM's current at its supply pins. The grid inside the macros is not
+  analysed.
+- Fast-corner timing pairs the standard cells at -40 C with the kit's SRAM views at -55 C, because the kit
+  has no SRAM view at -40 C.
+- LVS treats the SRAMs as black boxes.
+
+What was not run:
+
+- No view of the final layout exists yet. Every figure marked full4, full5, run 015 or views 015 is of the
+  layout of run 015.
+- No chip-level timing was run with these views. The interface margins above come from the Liberty and the
+  mean arrivals alone.
+- Scan capture, at-speed test and ATPG were not run. BIST was run fault-free and with one planted fault.
+- Dynamic drop was not analysed.
