@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the
 requirements and the plan. They worked concrete cases through it step by step and reported only faults that
-they could show with a failing case. Every fix below is in the specification. A second review of the corrected
-plan found two more cases, listed after the first table.
+they could show with a failing case. Every fix below is in the specification, except where a row says that
+a part is open. A second review of the corrected plan found five more cases, listed after the first table.
 
 The table names the run that covers each case. A bench run is a run of the top-level testbench
 (``test=NAME``, all passing in ``make bench``), the barrier model and the pipeline model run under
@@ -117,3 +117,47 @@ Second review
        (``SNAPSHOTS_SKIPPED``).
      - barrier model, test=barrier (an overloaded core takes its markers after two later barriers, and the move
        is still applied)
+   * - S3
+     - Region R is the hottest unpinned region of timestep t, and the host writes its remap entry with another
+       replica and the pinned bit set. If only a write to the region of a pending snapshot cancels the move,
+       barrier t still takes R, the move is computed after the acknowledges, and barrier t+1 writes a replica
+       into R through the bit mask, so R stays pinned to the wrong core. A host write between barrier t and the
+       last acknowledge fails in the same way.
+     - medium
+     - A remap write to the region that is hottest so far in the running timestep blocks its move, so the
+       barrier takes a snapshot without a move and counts it in ``MOVES_CANCELLED``. A remap write to the region
+       of a pending snapshot cancels the move, whether or not every core has acknowledged, and releases the
+       snapshot. The move writes only the replica bits.
+     - test=barrier (a write of another replica with the pinned bit to the hot region as the last word of
+       timestep t, directly behind the event that opens t+1, and after every core but one has acknowledged,
+       each followed by two more barriers with no move of R and the host's entry read back)
+   * - S4
+     - All eight acknowledge counts are zero when barrier t writes its markers. The marker of core 3 waits
+       behind 200 words while the other cores take theirs and acknowledge. If a marker is counted only when it
+       is handed over, the count of core 3 is also zero, so the move is computed before core 3 has seen the
+       marker. With markers t and t+1 both queued, the acknowledge of t then passes for t+1.
+     - high
+     - At the snapshot, ``need[N]`` counts every marker of core N that is on its way to the queue, in the queue,
+       or handed over and not yet acknowledged, marker t included. Each acknowledge lowers it by one, and the
+       move is ready only when all eight are zero, so it waits for the acknowledge of marker t itself.
+       ``outstanding[N]`` counts from the hand-over and only tells stray acknowledges apart.
+     - test=barrier (core 3 holds ready low with 200 words ahead of its marker and two of its markers queued at
+       the snapshot. ``ACK_STATE`` shows the move waiting after the other cores acknowledge, after the older
+       marker is acknowledged alone and after marker t is taken, and ready only after its acknowledge)
+   * - S5
+     - The host holds ``st_ready`` low and sends more read commands than the status FIFO holds. The next answer
+       then finds no room and is lost. If the pipeline stalls instead, ``cam_ready`` falls, and a host that
+       finishes sending its commands before it raises ``st_ready`` waits for ever.
+     - high
+     - A read waits in C6 until the status FIFO has room for its answer, with the answers still in flight
+       counted, so no answer is dropped while the camera domain runs. The words behind it wait in the pipeline
+       and the ingress FIFO, and the link backs up. A rate report never waits, and one that finds no room is
+       dropped and counted in ``REPORTS_DROPPED``. The rule that the host must take status words without
+       waiting for ``cam_ready`` is still open, because the interface note does not state it, so the
+       specification still allows the deadlock of the second host.
+     - test=backpressure (with ``st_ready`` low, 40 events, 24 reads, 30 events, 8 reads and 20 events. The
+       link stops with words still to send and takes none for 1,000 cycles, the events ahead of the reads
+       reach their channels, nothing behind the waiting read does, and every answer arrives once, in order,
+       after ``st_ready`` rises. Before that, 64 barriers send reports into a full FIFO, and the reports that
+       never arrive must match ``REPORTS_DROPPED``.), test=reset (reads that wait at a camera reset are dropped
+       and counted)

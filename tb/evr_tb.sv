@@ -1013,6 +1013,57 @@ module evr_tb;
     wait_idle();
     expect_model(model.counter[REG_MOVES_APPLIED] == 1, "move after the overloaded core");
 
+    // the marker of core 3 waits behind 200 words while the others acknowledge, and the snapshot finds two of
+    // its markers queued, so the acknowledge of the older one leaves the move waiting
+    fresh_balancer(CONTROL_ROUTE | CONTROL_REPORT);
+    remap_write(175, remap_entry(rows[0], 3, 0));
+    remap_write(176, remap_entry(rows[0], 1, 0));
+    wait_idle();
+    ready_mode[3] = READY_LOW;
+    for (int i = 0; i < 200; i++) send(region_event(175, tick));
+    full_rate("deep queue");
+    send(region_event(176, tick + 1));
+    register_write(REG_CONTROL, all_on);
+    timestep(tick + 1, 176, 8, 6, "deep queue");
+    timestep(tick + 2, 177, 3, 4, "deep queue");
+    wait_idle_except(3);
+    register_read(REG_ACK_STATE);
+    wait_idle_except(3);
+    expect_model(model.snapshot_pending && !model.move_ready() && model.snapshot_region == 176 &&
+                 model.queued_markers[3] == 2 && model.need[3] == 2, "two markers of core 3 queued at the snapshot");
+    begin
+      longint handed = model.markers_handed[3];
+      int waited = 0;
+      ready_mode[3] = READY_HIGH;
+      while (model.markers_handed[3] == handed && waited < 4000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      ready_mode[3] = READY_LOW;
+    end
+    wait_idle_except(3);
+    register_read(REG_ACK_STATE);
+    wait_idle_except(3);
+    expect_model(!model.move_ready() && model.queued_markers[3] == 1 && model.outstanding[3] == 0 &&
+                 model.need[3] == 1, "the older marker of core 3 acknowledged alone");
+    ack_hold[3] = 1;
+    ready_mode[3] = READY_HIGH;
+    wait_idle();
+    register_read(REG_ACK_STATE);
+    wait_idle();
+    expect_model(!model.move_ready() && model.outstanding[3] == 1 && model.need[3] == 1,
+                 "core 3 took its marker and holds the acknowledge");
+    ack_hold[3] = 0;
+    wait_idle();
+    register_read(REG_ACK_STATE);
+    wait_idle();
+    expect_model(model.move_ready() && model.snapshot_region == 176, "move ready after core 3 acknowledged");
+    timestep(tick + 3, 178, 3, 4);
+    remap_read(176);
+    register_read(REG_MOVES_APPLIED);
+    wait_idle();
+    expect_model(model.counter[REG_MOVES_APPLIED] == 1, "move after the marker behind 200 words");
+
     // a clear during a core reset keeps the need of the marker still in its queue, on every core
     for (int n = 0; n < 8; n++) begin
       fresh_balancer(CONTROL_ROUTE | CONTROL_REPORT);
@@ -1151,6 +1202,50 @@ module evr_tb;
     wait_idle();
     register_read(REG_ACK_STATE);
     wait_idle();
+
+    // a write that pins the hot region on a new replica wins over its move, whether it is the last word of the
+    // timestep, the word behind the event that opens the next one, or comes after all cores but core 2 acknowledged
+    for (int place = 0; place < 3; place++) begin
+      int region = 170 + place;
+      logic [15:0] pinned_entry;
+      fresh_balancer(all_on);
+      ack_hold[2] = place > 0;
+      timestep(tick, region, 9, 10, "pin hot");
+      pinned_entry = remap_entry(rows[1], (model.least_loaded() + 4) % 8, 1);
+      case (place)
+        0: remap_write(region, pinned_entry);
+        1: begin
+          send(region_event(190, tick + 1));
+          remap_write(region, pinned_entry);
+        end
+        default: begin
+          timestep(tick + 1, 191, 4, 6, "pin hot");
+          wait_idle();
+          expect_model(model.snapshot_pending && !model.move_ready() && model.snapshot_region == region &&
+                       model.outstanding[2] == 1, "move of the hot region waits for core 2");
+          remap_write(region, pinned_entry);
+        end
+      endcase
+      if (place < 2) timestep(tick + 1, 191, 4, 6, "pin hot");
+      register_read(REG_MOVES_CANCELLED);
+      wait_idle();
+      ack_hold[2] = 0;
+      wait_idle();
+      register_read(REG_ACK_STATE);
+      wait_idle();
+      expect_model(!model.snapshot_pending && model.counter[REG_MOVES_CANCELLED] == 1,
+                   $sformatf("pinning write %0d cancels the move of region %0d", place, region));
+      timestep(tick + 2, 192, 3, 4);
+      wait_idle();
+      timestep(tick + 3, 193, 3, 4);
+      remap_read(region);
+      remap_read(191);
+      register_read(REG_MOVES_APPLIED);
+      register_read(REG_MOVES_CANCELLED);
+      wait_idle();
+      expect_model(model.remap[region] == pinned_entry && model.counter[REG_MOVES_APPLIED] == 1 &&
+                   model.counter[REG_MOVES_CANCELLED] == 1, $sformatf("no move of the pinned region %0d", region));
+    end
 
     // a ready move is dropped without a count when balancing is off at its barrier
     fresh_balancer(all_on);
@@ -1658,6 +1753,60 @@ module evr_tb;
     register_read(REG_REPORTS_DROPPED);
     read_registers();
     wait_idle();
+
+    // with st_ready low, more reads than the status path holds wait in order and hold the link, the events ahead
+    // of them still reach their channels, and every answer arrives once st_ready rises
+    begin
+      longint first_read = model.seq + 41;
+      longint accepted;
+      longint words_out = 0;
+      longint words_now = 0;
+      int skipped_before = model.reports_skipped;
+      st_ready_mode = READY_LOW;
+      model.reports_droppable = 1;
+      tick++;
+      for (int i = 0; i < 40; i++) send(random_event(tick));
+      for (int i = 0; i < 24; i++) begin
+        case (i % 3)
+          0: register_read($urandom_range(4, 14));
+          1: remap_read($urandom_range(255));
+          default: rate_read($urandom_range(255));
+        endcase
+      end
+      for (int i = 0; i < 30; i++) send(random_event(i < 10 ? tick : tick + 1));
+      for (int i = 0; i < 8; i++) register_read($urandom_range(2, 14));
+      for (int i = 0; i < 20; i++) send(random_event(tick + 1));
+      tick++;
+      waited = 0;
+      while (stall_run < 200 && waited < 20000) begin
+        @(negedge cam_clk);
+        waited++;
+      end
+      if (stall_run < 200) fail("reads did not hold the link with the status stream held");
+      for (int n = 0; n < 8; n++) begin
+        if (model.channel[n].size() > 0 && model.channel[n][0].seq < first_read)
+          fail($sformatf("channel %0d still holds a word of an event ahead of the waiting reads", n));
+        words_out += channel_words[n];
+      end
+      accepted = cam_accepted;
+      repeat (1000) @(negedge cam_clk);
+      for (int n = 0; n < 8; n++) words_now += channel_words[n];
+      if (cam_accepted != accepted) fail("the link took words while a read waited for status room");
+      if (words_now != words_out) fail("words behind a waiting read reached a channel");
+      if (st_valid !== 1'b1) fail("no answer waiting on the held status stream");
+      note($sformatf("status stream held: %0d answers waiting, %0d words not yet taken by the link",
+                     model.answers.size(), cam_queue.size()));
+      expect_model(cam_queue.size() > 0, "reads hold the link before the host has sent every word");
+      st_ready_mode = READY_HIGH;
+      wait_sent();
+      model.reports_droppable = 0;
+      wait_idle();
+      model.settle_reports();
+      note($sformatf("%0d rate reports dropped with the reads waiting", model.reports_skipped - skipped_before));
+      register_read(REG_REPORTS_DROPPED);
+      register_read(REG_EVENTS_ROUTED);
+      wait_idle();
+    end
   endtask
 
   // RESETS
