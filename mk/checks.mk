@@ -10,7 +10,7 @@ CHECK_BIST_NETLIST ?= $(CHECKS_ROOT)/build/evr/1_2_yosys.v
 # LAYOUT
 # Both checks read what a sign-off run wrote: the layout it analysed, each corner's extracted
 # parasitics and the supply currents and voltages of its ir check.
-CHECK_SIGNOFF_RUN ?= $(CHECKS_ROOT)/build/signoff/full1
+CHECK_SIGNOFF_RUN ?= $(CHECKS_ROOT)/build/signoff/evr
 CHECK_LAYOUT_DB ?= $(CHECK_SIGNOFF_RUN)/layout/final.odb
 
 CHECK_LATENCY = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_latency.py

@@ -11,7 +11,7 @@ INSERTION_LIMIT = 3.0
 SKEW_LIMIT = 0.6
 MACRO_CLOCK_PINS = 46
 FAULT_BANK = "u_core.u_bank2.g_macro.u_macro"
-SIGNOFF_PARASITICS = ROOT / "build/signoff/full1/parasitics"
+SIGNOFF_PARASITICS = ROOT / "build/signoff/evr/parasitics"
 CORNERS = {
     "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C", SIGNOFF_PARASITICS / "slow_1p08V_125C.spef"),
     "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "fast_1p32V_m55C", SIGNOFF_PARASITICS / "fast_1p32V_m40C.spef"),
@@ -102,7 +102,7 @@ def judge(corner, kinds, rows, arrivals):
 
 def main():
     parser = argparse.ArgumentParser(description="Insertion, skew and bank clock order of the routed core clock tree")
-    parser.add_argument("database", nargs="?", default=str(ROOT / "build/signoff/full1/layout/final.odb"), help="routed database (.odb)")
+    parser.add_argument("database", nargs="?", default=str(ROOT / "build/signoff/evr/layout/final.odb"), help="routed database (.odb)")
     parser.add_argument("--slow-spef", default=str(CORNERS["slow"][2]), help="extracted parasitics, slow corner")
     parser.add_argument("--fast-spef", default=str(CORNERS["fast"][2]), help="extracted parasitics, fast corner")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/func.sdc"))

@@ -19,7 +19,7 @@ CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                    "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 VOLTAGE_COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 FAULT_CURRENT = 5.7e-3
-SIGNOFF_RUN = ROOT / "build/signoff/full1"
+SIGNOFF_RUN = ROOT / "build/signoff/evr"
 
 
 def read_lef(path):
