@@ -152,9 +152,8 @@ Second review
      - A read waits in C6 until the status FIFO has room for its answer, with the answers still in flight
        counted, so no answer is dropped while the camera domain runs. The words behind it wait in the pipeline
        and the ingress FIFO, and the link backs up. A rate report never waits, and one that finds no room is
-       dropped and counted in ``REPORTS_DROPPED``. The rule that the host must take status words without
-       waiting for ``cam_ready`` is still open, because the interface note does not state it, so the
-       specification still allows the deadlock of the second host.
+       dropped and counted in ``REPORTS_DROPPED``. The interface note (Status stream) requires the host to
+       take status words without waiting for ``cam_ready``, which rules out the deadlock of the second host.
      - test=backpressure (with ``st_ready`` low, 40 events, 24 reads, 30 events, 8 reads and 20 events. The
        link stops with words still to send and takes none for 1,000 cycles, the events ahead of the reads
        reach their channels, nothing behind the waiting read does, and every answer arrives once, in order,

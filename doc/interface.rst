@@ -522,6 +522,11 @@ Rate reports are sent whether balancing is on or not. Answers leave in the order
 room for its answer, so an answer is never dropped while the camera domain is running. Rate reports never hold
 the pipeline. A report that finds no room is dropped and counted.
 
+A read that waits for room also holds every word behind it, so the camera link stops (``cam_ready`` low) until
+the host takes a status word. The host must therefore keep ``st_ready`` independent of ``cam_ready``: it must take
+status words while it still has words to send, and never wait for the link to accept its last word before it
+raises ``st_ready``.
+
 Requests that meet
 ------------------
 
