@@ -24,7 +24,7 @@ Clocks and modes
      - 10.0 ns
      - 0.261 ns, 0.300 ns
    * - shift
-     - test_mode 1, scan_en 1
+     - test_mode 1
      - 50.0 ns
      - 50.0 ns
      - 1.5 ns on both
@@ -78,9 +78,12 @@ tree this is the ideal clock edge. Minimum delays are 0 on every port, so each p
      - 20% of the period
      - 20% of the period
 
-In shift mode every port has 20% of the 50 ns period (10 ns) in place of its interface budget. ``test_mode`` and
-``scan_en`` are held by case analysis in every mode, so their delays time nothing in these three modes. The
-shift-to-capture change of ``scan_en`` is not timed here.
+In shift mode every port has 20% of the 50 ns period (10 ns) in place of its interface budget. ``test_mode`` is
+held by case analysis in every mode, so its delay times nothing. ``scan_en`` is held at 0 in func and bist and is
+free in shift mode, where its tree to the SE pins of the 5,145 scan flops and the SCE pins of the clock gates is
+timed against the shift clock with the 10 ns budget. It also enables chain 7 on ``cam_clk``, so it carries a second
+input delay against ``cam_clk`` (``-add_delay``), and each of its two delays is cut to the registers of the other
+clock.
 ``bist_start`` is timed on ``core_clk`` and also passes a two-flop synchronizer inside the BIST sequencer, which
 costs nothing at the pin.
 
@@ -98,6 +101,11 @@ Exceptions
      - the chip ties the test pins in each mode, so paths of the other modes are left to those modes
      - each of the three modes times what its case analysis leaves out, and the ``[[inserted]]`` entry holds the
        same values for the equivalence check
+   * - ``set_false_path`` from core_clk through scan_en to cam_clk, and from cam_clk through scan_en to core_clk
+     - scan_en is one tester pin with an input delay against each clock, and each register is timed against the
+       delay of its own clock
+     - the cut covers only the pairing of a delay with the other clock's registers; setup and hold from the pin to
+       every register stay timed against its own clock
    * - ``set_max_delay 8.0 -ignore_clock_latency`` and ``set_false_path -hold`` from core_rst_n and cam_rst_n
      - the resets are asynchronous at the pins and are sampled by two flops in their own domain (in test mode the
        pins reach every register through the bypass)
@@ -154,6 +162,9 @@ Flow SDC after the clock tree
 The flow repairs timing with one SDC. Up to placement it is ``func.sdc``, which holds ``test_mode``,
 ``scan_en`` and ``bist_start`` at 0, so the test-mode reset bypass and the ``bist_start`` synchronizer were never
 repaired, and sign-off found them short in shift mode. From the clock tree on, the flow lifts that case analysis
-and cuts the paths that start at ``scan_en`` and ``test_mode``, which are constant in every mode that sign-off
-times, so repair sees the paths through the logic they select. The hand-off views set the ports back to 0, and
-sign-off's mode SDCs hold them by case analysis as before.
+and cuts the paths that start at ``test_mode``, which is constant in every mode that sign-off times, so repair sees
+the paths through the logic it selects. The ``scan_en`` net is buffered and its hold repaired as any high-fanout
+net. Its setup paths are cut in the flow only, because the flow times one SDC at the functional period while
+``scan_en`` switches only in shift mode: at 8.695 ns its path into the reset bypass of every register (about 10 ns
+through the reset tree) failed by 2.8 ns and stopped hold repair, against a 50 ns shift period at sign-off. The
+hand-off views set the ports back to 0, and sign-off's mode SDCs hold them by case analysis as before.
