@@ -54,6 +54,7 @@ SIGNOFF_CHECKS = "check-scan CHECK_SCAN_NETLIST=$(FINAL)/6_final.odb" \
   "check-bist CHECK_BIST_NETLIST=$(FINAL)/6_final.v" \
   "check-clock CHECK_SIGNOFF_RUN=$(SIGNOFF_OUT)" \
   "check-current-density CHECK_SIGNOFF_RUN=$(SIGNOFF_OUT)" \
+  "check-views CHECK_SIGNOFF_RUN=$(SIGNOFF_OUT)" \
   check-latency check-reset-x check-reset-handshake check-crossing check-floorplan
 
 signoff: eco views

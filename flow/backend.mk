@@ -7,7 +7,7 @@ export POST_CTS_TCL = $(EVR_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export EVR_CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export EVR_CLOCK_ROOT_BUFFER = sg13g2_buf_8
-export EVR_CLOCK_SPAN = 450
+export EVR_CLOCK_SPAN = 600
 export EVR_CLOCK_GATE_CELL = sg13g2_slgcp_1
 export EVR_CLOCK_PIN_SLEW = 0.16
 export EVR_CLOCK_SPLIT_BUFFER = sg13g2_buf_4
@@ -20,20 +20,25 @@ export EVR_CLOCK_REACH = 200
 export EVR_CLOCK_CHAIN_BUFFER = sg13g2_buf_2
 export EVR_CLOCK_STAGE_DELAY = 0.10
 export EVR_CLOCK_TRIM_ROUNDS = 4
+export EVR_CLOCK_PAD_WINDOW = 0.05
+export EVR_CLOCK_PAD_PASSES = 4
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export EVR_MACRO_CLOCK_BUFFER = sg13g2_buf_4
 export EVR_MACRO_CLOCK_BUFFER_DELAY = 0.12
-export EVR_MACRO_CLOCK_LEAD = 0.25
+export EVR_MACRO_CLOCK_LEAD = 0.15
 # The tree is sized for the layers that its nets are routed on (Metal4 and Metal5 on average), not
 # for the platform's clock wire, which stands for the lower metals.
 export EVR_CLOCK_WIRE_LAYERS = Metal4 Metal5
 
 # TIMING REPAIR
 export EVR_HELD_PORTS = scan_en test_mode bist_start
-export EVR_STATIC_PORTS = scan_en test_mode
+export EVR_STATIC_PORTS = test_mode
+# scan_en switches only in shift mode, where sign-off times it at the shift clock. The flow times one
+# SDC at the functional period, so its setup paths are cut there and only its hold is repaired.
+export EVR_SHIFT_PORTS = scan_en
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 # Routed and extracted, long nets from small drivers and into the SRAM pins came out with 1.5 times

@@ -17,7 +17,7 @@ EVR_ECO_VARS = $(EVR_BACKEND_VARS) RESULTS_DIR=$(EVR_ECO) LOG_DIR=$(EVR_ECO)/log
 # STAGE INPUTS
 EVR_BACKEND_SETTINGS = $(EVR_BACKEND_CONFIG) $(EVR_ROOT)/flow/backend.mk
 EVR_CTS_INPUTS = $(EVR_BUILD)/.stamp-place $(EVR_BACKEND_SETTINGS) $(EVR_FLOW_SDC) \
-  $(EVR_SCRIPTS)/cts.tcl $(EVR_SCRIPTS)/post_cts.tcl $(EVR_SCRIPTS)/clock_report.tcl
+  $(EVR_SCRIPTS)/cts.tcl $(EVR_SCRIPTS)/clock_regions.tcl $(EVR_SCRIPTS)/post_cts.tcl $(EVR_SCRIPTS)/clock_report.tcl
 EVR_ROUTE_INPUTS = $(EVR_BUILD)/.stamp-cts $(EVR_BACKEND_SETTINGS) $(EVR_SCRIPTS)/fastroute.tcl \
   $(EVR_SCRIPTS)/pre_global_route.tcl $(EVR_SCRIPTS)/post_global_route.tcl $(EVR_SCRIPTS)/pre_detail_route.tcl \
   $(EVR_SCRIPTS)/post_detail_route.tcl
@@ -25,7 +25,8 @@ EVR_FINAL_INPUTS = $(EVR_BUILD)/.stamp-route $(EVR_BACKEND_SETTINGS) $(EVR_SCRIP
   $(EVR_SCRIPTS)/clock_report.tcl
 EVR_ECO_INPUTS = $(EVR_BUILD)/.stamp-final $(EVR_BACKEND_SETTINGS) $(EVR_ROOT)/mk/backend.mk $(EVR_SCRIPTS)/eco.tcl \
   $(EVR_SCRIPTS)/clock_report.tcl $(EVR_SCRIPTS)/post_final_report.tcl
-EVR_VIEWS_INPUTS = $(EVR_BUILD)/.stamp-eco $(EVR_BACKEND_SETTINGS) $(EVR_ROOT)/mk/backend.mk $(EVR_SCRIPTS)/views.tcl
+EVR_VIEWS_INPUTS = $(EVR_BUILD)/.stamp-eco $(EVR_BACKEND_SETTINGS) $(EVR_ROOT)/mk/backend.mk $(EVR_SCRIPTS)/views.tcl \
+  $(EVR_ROOT)/constraints/func.sdc $(EVR_ROOT)/constraints/shift.sdc $(EVR_ROOT)/constraints/bist.sdc
 
 .PHONY: cts route final eco views
 
@@ -90,10 +91,14 @@ views: eco
 	@ls -l $(EVR_VIEWS)
 
 do-views:
-	@mkdir -p $(EVR_VIEWS)
+	@rm -rf $(EVR_VIEWS) && mkdir -p $(EVR_VIEWS)
 	cp $(EVR_ECO)/6_final.gds $(EVR_VIEWS)/evr.gds
 	$(EVR_VIEW_RUN) EVR_VIEW=layout RUN_LOG_NAME_STEM=views_layout
+	$(EVR_VIEW_RUN) EVR_VIEW=mode EVR_MODE=func RUN_LOG_NAME_STEM=views_func
+	$(EVR_VIEW_RUN) EVR_VIEW=mode EVR_MODE=shift RUN_LOG_NAME_STEM=views_shift
+	$(EVR_VIEW_RUN) EVR_VIEW=mode EVR_MODE=bist RUN_LOG_NAME_STEM=views_bist
 	$(EVR_VIEW_RUN) EVR_VIEW=model CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(EVR_VIEW_RUN) EVR_VIEW=model CORNERS=typ RUN_LOG_NAME_STEM=views_typ
 	$(EVR_VIEW_RUN) EVR_VIEW=model CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 
 # LAYOUT PICTURE

@@ -1,7 +1,9 @@
-# CLOCK TRUNK AND H-TREE
-# core_clk runs from its north pin down the die's centre line to the core centre, and an H-tree
-# carries it to the centre of each quadrant. The tree builder then buffers each quadrant from its
-# tap on its own. Buffer positions are centres of free stretches between macros, found by query.
+# CLOCK TRUNK AND BRANCHES
+# core_clk runs from its north pin to the centre gap in the north edge strip and down the gap to
+# the middle of the lane channel. From there branches run only through free channels: up and down
+# the centre gap with a node in each channel, along each channel to the taps of its two halves,
+# and west to the three taps of the west strip. Buffer positions
+# are centres of free stretches between macros, found by query.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -9,10 +11,6 @@ set core_x0 [expr { [$core xMin] / double($dbu) }]
 set core_y0 [expr { [$core yMin] / double($dbu) }]
 set core_x1 [expr { [$core xMax] / double($dbu) }]
 set core_y1 [expr { [$core yMax] / double($dbu) }]
-set centre_x [expr { ($core_x0 + $core_x1) / 2.0 }]
-set centre_y [expr { ($core_y0 + $core_y1) / 2.0 }]
-set quarter_x [expr { ($core_x1 - $core_x0) / 4.0 }]
-set quarter_y [expr { ($core_y1 - $core_y0) / 4.0 }]
 set keep_out [expr { $::env(EVR_MACRO_HALO) + 2.0 }]
 set span $::env(EVR_CLOCK_SPAN)
 set trunk_master [[ord::get_db] findMaster $::env(EVR_CLOCK_TRUNK_BUFFER)]
@@ -40,35 +38,6 @@ proc evr_free_point { x y } {
   return [list $x $y]
 }
 
-# Free stretches along a straight line, as the centres of the gaps between macros on it.
-proc evr_free_centres { x0 y0 x1 y1 } {
-  set vertical [expr { $x0 == $x1 }]
-  set from [expr { $vertical ? min($y0, $y1) : min($x0, $x1) }]
-  set to [expr { $vertical ? max($y0, $y1) : max($x0, $x1) }]
-  set blocked {}
-  foreach box $::evr_macro_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if { $vertical && $x0 > $bx0 && $x0 < $bx1 } {
-      lappend blocked [list $by0 $by1]
-    } elseif { !$vertical && $y0 > $by0 && $y0 < $by1 } {
-      lappend blocked [list $bx0 $bx1]
-    }
-  }
-  set centres {}
-  set start $from
-  foreach range [lsort -real -index 0 $blocked] {
-    lassign $range low high
-    if { $low > $start && $low <= $to } {
-      lappend centres [expr { ($start + $low) / 2.0 }]
-    }
-    set start [expr { max($start, $high) }]
-  }
-  if { $start < $to } {
-    lappend centres [expr { ($start + $to) / 2.0 }]
-  }
-  return $centres
-}
-
 proc evr_clock_buffer { name master x y input_net } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -85,67 +54,71 @@ proc evr_clock_buffer { name master x y input_net } {
   return $output_net
 }
 
-# Repeaters along a straight run, at most one span apart, each in a free stretch. The end point
-# always gets a buffer, since it drives the next level.
+# Repeaters along a straight run through a channel, evenly spaced and at most one span apart. The
+# end point always gets a buffer, since it drives the next level.
 proc evr_clock_run { name master input_net x0 y0 x1 y1 span } {
-  set vertical [expr { abs($x1 - $x0) < 1e-6 }]
-  set start [expr { $vertical ? $y0 : $x0 }]
-  set end [expr { $vertical ? $y1 : $x1 }]
-  set direction [expr { $end >= $start ? 1 : -1 }]
-  set stops {}
-  foreach centre [evr_free_centres $x0 $y0 $x1 $y1] {
-    set along [expr { ($centre - $start) * $direction }]
-    if { $along > 1.0 && $along < abs($end - $start) - 1.0 } {
-      lappend stops $along
-    }
-  }
-  set stops [lsort -real $stops]
-  set length [expr { abs($end - $start) }]
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  set segments [expr { max(1, int(ceil($length / $span))) }]
   set net $input_net
-  set position 0.0
-  set index 0
-  while { $length - $position > $span } {
-    set next ""
-    foreach stop $stops {
-      if { $stop > $position && $stop - $position <= $span } {
-        set next $stop
-      }
-    }
-    if { $next eq "" } {
-      set next [expr { $position + $span }]
-    }
-    set coordinate [expr { $start + $direction * $next }]
-    if { $vertical } {
-      set net [evr_clock_buffer "${name}_$index" $master $x0 $coordinate $net]
-    } else {
-      set net [evr_clock_buffer "${name}_$index" $master $coordinate $y0 $net]
-    }
-    set position $next
-    incr index
+  for { set index 0 } { $index < $segments - 1 } { incr index } {
+    set along [expr { ($index + 1) / double($segments) }]
+    set net [evr_clock_buffer "${name}_$index" $master [expr { $x0 + ($x1 - $x0) * $along }] \
+      [expr { $y0 + ($y1 - $y0) * $along }] $net]
   }
   return [evr_clock_buffer $name $master $x1 $y1 $net]
 }
 
+source $::env(EVR_SCRIPTS)/clock_regions.tcl
+evr_clock_floorplan
+set lane_y [evr_channel_middle $::evr_lane_channel]
+set top_y [evr_channel_middle [expr { [llength $::evr_channels] - 1 }]]
+set gap_x $::evr_gap_x
+
 set clock_net [[$block findBTerm core_clk] getNet]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
-set trunk_top [lindex [evr_free_centres $centre_x $centre_y $centre_x $core_y1] end]
-set trunk_net [evr_clock_buffer clock_trunk_top $trunk_master $pin_x $trunk_top $clock_net]
-set trunk_net [evr_clock_run clock_trunk $trunk_master $trunk_net $centre_x $trunk_top \
-  $centre_x $centre_y $span]
+set net [evr_clock_buffer clock_trunk_top $trunk_master $gap_x $top_y $clock_net]
+set centre_net [evr_clock_run clock_trunk $trunk_master $net $gap_x $top_y $gap_x $lane_y $span]
 
-set west_net [evr_clock_run clock_htree_west $trunk_master $trunk_net $centre_x $centre_y \
-  [expr { $centre_x - $quarter_x }] $centre_y $span]
-set east_net [evr_clock_run clock_htree_east $trunk_master $trunk_net $centre_x $centre_y \
-  [expr { $centre_x + $quarter_x }] $centre_y $span]
+# Channel nodes in the centre gap, north and south of the lane channel, each one fed by the next
+# one towards the centre.
+set places [evr_clock_tap_places]
 set taps [dict create]
-foreach side {west east} sign {-1 1} {
-  set net [set ${side}_net]
-  set x [expr { $centre_x + $sign * $quarter_x }]
-  dict set taps ${side}_north [evr_clock_run clock_tap_north_$side $trunk_master $net \
-    $x $centre_y $x [expr { $centre_y + $quarter_y }] $span]
-  dict set taps ${side}_south [evr_clock_run clock_tap_south_$side $trunk_master $net \
-    $x $centre_y $x [expr { $centre_y - $quarter_y }] $span]
+set nodes [dict create]
+foreach direction {north south} step {1 -1} {
+  set net $centre_net
+  set y $lane_y
+  for { set index [expr { $::evr_lane_channel + $step }] } { $index >= 0 && $index < [llength $::evr_channels] } \
+      { incr index $step } {
+    set node_y [evr_channel_middle $index]
+    set net [evr_clock_run clock_branch_$index $trunk_master $net $gap_x $y $gap_x $node_y $span]
+    dict set nodes $index $net
+    set y $node_y
+    foreach half {west east} {
+      lassign [dict get $places channel_${index}_$half] tap_x tap_y
+      dict set taps channel_${index}_$half [evr_clock_run clock_tap_channel_${index}_$half $trunk_master $net \
+        $gap_x $node_y $tap_x $tap_y $span]
+    }
+  }
+}
+foreach half {west east} {
+  lassign [dict get $places channel_${::evr_lane_channel}_$half] tap_x tap_y
+  dict set taps channel_${::evr_lane_channel}_$half [evr_clock_run clock_tap_channel_${::evr_lane_channel}_$half \
+    $trunk_master $centre_net $gap_x $lane_y $tap_x $tap_y $span]
+}
+
+# West strip: its middle tap lies in the spine channel, which opens into the lane channel. The
+# taps above and below its macros are fed along the queue channels next to the lane channel, which
+# open into the west strip at their west ends.
+set west_x $::evr_west_centre_x
+dict set taps west_middle [evr_clock_run clock_tap_west_middle $trunk_master $centre_net $gap_x $lane_y \
+  $west_x $lane_y $span]
+foreach area {west_north west_south} node [list [expr { $::evr_lane_channel + 1 }] [expr { $::evr_lane_channel - 1 }]] {
+  lassign [dict get $places $area] tap_x tap_y
+  set node_y [evr_channel_middle $node]
+  set corner [evr_clock_run clock_branch_$area $trunk_master [dict get $nodes $node] $gap_x $node_y \
+    $west_x $node_y $span]
+  dict set taps $area [evr_clock_run clock_tap_$area $trunk_master $corner $west_x $node_y $tap_x $tap_y $span]
 }
 
 # MACRO CLOCK PINS
@@ -160,8 +133,8 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "clock: $held macro clock pins held back"
 
-# QUADRANT TAPS
-# Every other sink of core_clk moves to the tap of its quadrant, clock gates included.
+# AREA TAPS
+# Every other sink of core_clk moves to the tap of the area that it sits in, clock gates included.
 set counts [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -171,14 +144,15 @@ foreach iterm [$clock_net getITerms] {
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-  set quadrant [expr { $x < $centre_x ? "west" : "east" }]_[expr { $y < $centre_y ? "south" : "north" }]
+  set area [evr_clock_area $x $y]
   $iterm disconnect
-  $iterm connect [dict get $taps $quadrant]
-  dict incr counts $quadrant
+  $iterm connect [dict get $taps $area]
+  dict incr counts $area
 }
-dict for {quadrant count} $counts {
-  puts "clock: $count sinks on the $quadrant tap"
+dict for {area net} $taps {
+  puts "clock: [expr { [dict exists $counts $area] ? [dict get $counts $area] : 0 }] sinks on the $area tap"
 }
+set ::evr_tap_names [dict keys $taps]
 global_connect
 
 # TREE BUILDER
@@ -194,7 +168,7 @@ foreach inst [$block getInsts] {
   }
 }
 set tap_nets {}
-dict for {quadrant net} $taps {
+dict for {area net} $taps {
   lappend tap_nets [$net getName]
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \

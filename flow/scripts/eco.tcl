@@ -34,6 +34,7 @@ foreach port $::env(EVR_HELD_PORTS) {
   unset_case_analysis [get_ports $port]
 }
 set_false_path -from [get_ports $::env(EVR_STATIC_PORTS)]
+set_false_path -setup -from [get_ports $::env(EVR_SHIFT_PORTS)]
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco/eco_$corner.spef

@@ -9,6 +9,22 @@ set ::clock_tree_built 1
 source $::env(EVR_SDC)
 estimate_parasitics -placement
 
+# AREA TAPS
+# Clock gates, leaf groups and macros are hung only on nets below the tap of their own area, so that
+# no late fix brings back a clock net across a macro row.
+source $::env(EVR_SCRIPTS)/clock_regions.tcl
+evr_clock_floorplan
+set ::evr_areas [dict keys [evr_clock_tap_places]]
+
+proc evr_tap_area { inst_name } {
+  foreach area $::evr_areas {
+    if { $inst_name eq "clock_tap_$area" || [string match "clock_delay_${area}_*" $inst_name] } {
+      return $area
+    }
+  }
+  return ""
+}
+
 # Loads of one clock net behind a new buffer at their centre.
 proc evr_clock_group { name master net iterms } {
   set block [ord::get_db_block]
@@ -85,7 +101,8 @@ proc evr_clock_ancestors { net depth } {
   set found [list $net]
   for { set i 0 } { $i < $depth } { incr i } {
     set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] } {
+    if { $driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] \
+        || [evr_tap_area [[$driver getInst] getName]] ne "" } {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -240,13 +257,14 @@ estimate_parasitics -placement
 # FREE TREE
 # Candidates for the clock gates and macros are the nets of the ungated tree, reached from the clock
 # pin through buffers alone. A net takes one more load only below the fanout limit.
+# Each net carries the area of the tap above it, or "trunk" above every tap.
 proc evr_free_nets { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set found {}
-  set nets [list [[$block findBTerm core_clk] getNet]]
+  set nets [list [list [[$block findBTerm core_clk] getNet] trunk]]
   while { [llength $nets] } {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net area
     set nets [lrange $nets 1 end]
     if { $net eq "NULL" } {
       continue
@@ -256,16 +274,22 @@ proc evr_free_nets { } {
       lassign [$driver getAvgXY] ok x y
       set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
       lappend found [list $net [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
-        [get_property $pin arrival_max_rise]]
+        [get_property $pin arrival_max_rise] $area]
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if { [$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]] } {
-        lappend nets [[$inst findITerm X] getNet]
+        set below [evr_tap_area [$inst getName]]
+        lappend nets [list [[$inst findITerm X] getNet] [expr { $below eq "" ? $area : $below }]]
       }
     }
   }
   return $found
+}
+
+proc evr_net_area { candidates net } {
+  set index [lsearch -index 0 $candidates $net]
+  return [expr { $index < 0 ? "" : [lindex $candidates $index 4] }]
 }
 
 # The latest net within reach of (x, y) that still arrives, over the wire, by the wanted time. A
@@ -273,11 +297,11 @@ proc evr_free_nets { } {
 # delay is missing is made up by a chain of buffers beside the load. Where no net in reach is early
 # enough, the callers look three times as far, where the trunk and H-tree nets lie. Nets that clock
 # registers stay short, and the nets of a gate's chain are driven too weakly for a long branch.
-proc evr_pick_net { candidates x y wanted reach } {
+proc evr_pick_net { candidates x y wanted reach area } {
   set best ""
   foreach candidate $candidates {
-    lassign $candidate net net_x net_y arrival
-    if { [llength [$net getITerms]] > $::env(EVR_CLOCK_MAX_FANOUT) || [evr_clocks_registers $net] \
+    lassign $candidate net net_x net_y arrival net_area
+    if { $net_area ne $area || [llength [$net getITerms]] > $::env(EVR_CLOCK_MAX_FANOUT) || [evr_clocks_registers $net] \
         || [string match clock_gate_* [[[$net getFirstOutput] getInst] getName]] } {
       continue
     }
@@ -314,8 +338,8 @@ proc evr_clock_chain { name count net x y } {
 # CLOCK GATES
 # The tree builder hangs every gate at about the same depth, so a gate with a deep tree below it
 # (the crossbar's 203 registers) comes late and one with 16 registers early. Each gate moves to a
-# free tree net, with a buffer chain where needed, so that its registers meet the median of the
-# ungated registers.
+# free tree net of its own area, with a buffer chain where needed, so that its registers meet the
+# median of the area's ungated registers. The areas are balanced against each other afterwards.
 set gates {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq $::env(EVR_CLOCK_GATE_CELL) } {
@@ -334,6 +358,11 @@ set free_median [evr_median $free]
 puts [format "clock: %d ungated registers, median %.3f ns" [llength $free] $free_median]
 
 set candidates [evr_free_nets]
+set area_free [dict create]
+foreach name $free {
+  set area [evr_net_area $candidates [[sta::sta_to_db_pin [get_pins $name]] getNet]]
+  dict lappend area_free $area $name
+}
 set gate_index 0
 set chains {}
 foreach gate $gates {
@@ -344,16 +373,17 @@ foreach gate $gates {
   }
   set arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
   set below [expr { [evr_median $sinks] - $arrival }]
-  set wanted [expr { $free_median - $below }]
+  set area [evr_net_area $candidates [$clock_iterm getNet]]
+  set wanted [expr { ([dict exists $area_free $area] ? [evr_median [dict get $area_free $area]] : $free_median) - $below }]
   if { abs($arrival - $wanted) < $::env(EVR_CLOCK_TOLERANCE) } {
     continue
   }
   lassign [$clock_iterm getAvgXY] ok x y
   set x [expr { $x / double($dbu) }]
   set y [expr { $y / double($dbu) }]
-  set best [evr_pick_net $candidates $x $y $wanted $::env(EVR_CLOCK_REACH)]
+  set best [evr_pick_net $candidates $x $y $wanted $::env(EVR_CLOCK_REACH) $area]
   if { $best eq "" } {
-    set best [evr_pick_net $candidates $x $y $wanted [expr { 3 * $::env(EVR_CLOCK_REACH) }]]
+    set best [evr_pick_net $candidates $x $y $wanted [expr { 3 * $::env(EVR_CLOCK_REACH) }] $area]
   }
   if { $best eq "" } {
     continue
@@ -379,13 +409,219 @@ foreach name $::evr_leaf_buffers {
 }
 estimate_parasitics -placement
 
+# TAP RANGES
+# The taps sit one to four buffers from the centre of the lane channel, and the trees below them
+# differ with their sink counts. They are balanced by the padding below, not here, because a tap
+# that holds both the earliest and the latest groups cannot be moved as a whole.
+proc evr_tap_range { area } {
+  set tap [[ord::get_db_block] findInst clock_tap_$area]
+  set times [lsort -real [lmap pin [evr_clock_sinks [[$tap findITerm X] getNet]] \
+    { get_property [get_pins $pin] arrival_max_rise }]]
+  if { ![llength $times] } {
+    return {}
+  }
+  return [list [lindex $times 0] [lindex $times end] [llength $times]]
+}
+
+set ::evr_tap_target -inf
+foreach area $::evr_areas {
+  set range [evr_tap_range $area]
+  if { [llength $range] } {
+    lassign $range early late count
+    set ::evr_tap_target [expr { max($::evr_tap_target, ($early + $late) / 2.0) }]
+    puts [format "clock: tap %s, %d registers from %.3f to %.3f ns" $area $count $early $late]
+  }
+}
+
+proc evr_chain_remove { load prefix } {
+  set net [$load getNet]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match "${prefix}_*" [[$driver getInst] getName]] \
+      || [llength [$net getITerms]] != 2 } {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  $load disconnect
+  $load connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  return 1
+}
+
+# Gates that the chains above left late lose chain buffers first, since padding can only delay the
+# others.
+for { set round 1 } { $round <= $::env(EVR_CLOCK_TRIM_ROUNDS) } { incr round } {
+  set removed 0
+  foreach chain $chains {
+    lassign $chain kind inst prefix
+    if { $kind ne "gate" } {
+      continue
+    }
+    set times [lsort -real [lmap pin [evr_clock_sinks [[$inst findITerm GCLK] getNet]] { get_property [get_pins $pin] arrival_max_rise }]]
+    if { [llength $times] && ([lindex $times 0] + [lindex $times end]) / 2.0 - $::evr_tap_target > 0.6 * $::env(EVR_CLOCK_STAGE_DELAY) } {
+      incr removed [evr_chain_remove [$inst findITerm CLK] $prefix]
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock: late round $round, $removed chain buffers removed"
+  if { !$removed } {
+    break
+  }
+}
+
+
+# PADDING
+# The trees below the taps and gates are not balanced with each other, since the tree builder sees
+# each one alone. Every register group, the registers on one clock net, is brought to within
+# EVR_CLOCK_PAD_WINDOW of the latest group's middle by buffer chains. A chain goes in as high in the
+# tree as every group below it allows, so that one chain serves many groups. The chains are counted
+# at a nominal stage delay, and each later pass times them again and takes out what overshoots.
+proc evr_clock_children { net } {
+  set children {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [string match sg13g2_buf* $master] } {
+      lappend children [list $iterm [[$inst findITerm X] getNet]]
+    } elseif { $master eq $::env(EVR_CLOCK_GATE_CELL) } {
+      lappend children [list $iterm [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $children
+}
+
+proc evr_own_middle { net } {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if { [evr_register_clock $iterm] } {
+      lappend times [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+    }
+  }
+  if { ![llength $times] } {
+    return ""
+  }
+  set times [lsort -real $times]
+  return [expr { ([lindex $times 0] + [lindex $times end]) / 2.0 }]
+}
+
+proc evr_pad_need { net } {
+  set need inf
+  set middle [evr_own_middle $net]
+  if { $middle ne "" } {
+    set need [expr { $::evr_clock_pad_target - $middle }]
+  }
+  foreach child [evr_clock_children $net] {
+    if { [lindex $child 1] ne "NULL" } {
+      set need [expr { min($need, [evr_pad_need [lindex $child 1]]) }]
+    }
+  }
+  dict set ::evr_pad_needs $net $need
+  return $need
+}
+
+proc evr_pad_apply { net load applied } {
+  set need [expr { [dict get $::evr_pad_needs $net] - $applied }]
+  while { $need != inf && $need <= -0.6 * $::env(EVR_CLOCK_STAGE_DELAY) } {
+    set input [$load getNet]
+    set driver [$input getFirstOutput]
+    if { $driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]] \
+        || [llength [$input getITerms]] != 2 } {
+      break
+    }
+    set buffer [$driver getInst]
+    set above [[$buffer findITerm A] getNet]
+    $load disconnect
+    $load connect $above
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $input
+    set need [expr { $need + $::env(EVR_CLOCK_STAGE_DELAY) }]
+    set applied [expr { $applied - $::env(EVR_CLOCK_STAGE_DELAY) }]
+    incr ::evr_pad_removed
+  }
+  if { $need != inf && $need >= 0.6 * $::env(EVR_CLOCK_STAGE_DELAY) } {
+    set count [expr { round($need / $::env(EVR_CLOCK_STAGE_DELAY)) }]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$load getAvgXY] ok x y
+    set chain [evr_clock_chain "clock_pad_[incr ::evr_pad_index]" $count [$load getNet] \
+      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    $load disconnect
+    $load connect $chain
+    set applied [expr { $applied + $count * $::env(EVR_CLOCK_STAGE_DELAY) }]
+    incr ::evr_pad_buffers $count
+  }
+  foreach child [evr_clock_children $net] {
+    lassign $child child_load child_net
+    if { $child_net ne "NULL" } {
+      evr_pad_apply $child_net $child_load $applied
+    }
+  }
+}
+
+set ::evr_clock_pad_target -inf
+foreach area $::evr_areas {
+  set tap [$block findInst clock_tap_$area]
+  set nets [list [[$tap findITerm X] getNet]]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set middle [evr_own_middle $net]
+    if { $middle ne "" } {
+      set ::evr_clock_pad_target [expr { max($::evr_clock_pad_target, $middle) }]
+    }
+    foreach child [evr_clock_children $net] {
+      if { [lindex $child 1] ne "NULL" } {
+        lappend nets [lindex $child 1]
+      }
+    }
+  }
+}
+set groups {}
+foreach area $::evr_areas {
+  set tap [$block findInst clock_tap_$area]
+  set nets [list [[$tap findITerm X] getNet]]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set middle [evr_own_middle $net]
+    if { $middle ne "" } {
+      lappend groups [list $middle [$net getName] $area]
+    }
+    foreach child [evr_clock_children $net] {
+      if { [lindex $child 1] ne "NULL" } {
+        lappend nets [lindex $child 1]
+      }
+    }
+  }
+}
+foreach group [lrange [lsort -real -decreasing -index 0 $groups] 0 7] {
+  puts [format "clock: late group %.3f ns on %s (%s)" {*}$group]
+}
+set ::evr_clock_pad_target [expr { $::evr_clock_pad_target - $::env(EVR_CLOCK_PAD_WINDOW) }]
+set ::evr_pad_index 0
+for { set pass 1 } { $pass <= $::env(EVR_CLOCK_PAD_PASSES) } { incr pass } {
+  set ::evr_pad_buffers 0
+  set ::evr_pad_removed 0
+  set ::evr_pad_needs [dict create]
+  foreach area $::evr_areas {
+    set tap [$block findInst clock_tap_$area]
+    evr_pad_need [[$tap findITerm X] getNet]
+    evr_pad_apply [[$tap findITerm X] getNet] [$tap findITerm A] 0.0
+  }
+  puts [format "clock: padding pass %d to %.3f ns, %d buffers added, %d removed" $pass $::evr_clock_pad_target \
+    $::evr_pad_buffers $::evr_pad_removed]
+  estimate_parasitics -placement
+}
+
 # MACRO CLOCK PINS
-# Each macro gets one buffer beside its clock pins, hung on the free tree net whose arrival makes the
-# pins lead the median register by EVR_MACRO_CLOCK_LEAD. An early macro clock widens the bank read
+# Each macro gets one buffer beside its clock pins, hung on the free tree net of the tap of its pin
+# channel whose arrival makes the pins lead the median register by EVR_MACRO_CLOCK_LEAD. An early macro clock widens the bank read
 # into the row registers and eases the macro input hold, and the input setup has time to spare.
-set median [evr_median [concat $free $gated]]
-set target [expr { $median - $::env(EVR_MACRO_CLOCK_LEAD) }]
-puts [format "clock: register median %.3f ns, macro pin target %.3f ns" $median $target]
+set target [expr { $::evr_clock_pad_target - $::env(EVR_MACRO_CLOCK_LEAD) }]
+puts [format "clock: register middle %.3f ns, macro pin target %.3f ns" $::evr_clock_pad_target $target]
 set candidates [evr_free_nets]
 
 set buffer_master [[ord::get_db] findMaster $::env(EVR_MACRO_CLOCK_BUFFER)]
@@ -432,12 +668,13 @@ dict for {name terms} $pins_by_macro {
   }
 
   set wanted [expr { $macro_target - $buffer_delay }]
-  set best [evr_pick_net $candidates $pin_x $buffer_y $wanted $::env(EVR_CLOCK_REACH)]
+  set area [evr_clock_area $pin_x $buffer_y]
+  set best [evr_pick_net $candidates $pin_x $buffer_y $wanted $::env(EVR_CLOCK_REACH) $area]
   if { $best eq "" } {
-    set best [evr_pick_net $candidates $pin_x $buffer_y $wanted [expr { 3 * $::env(EVR_CLOCK_REACH) }]]
+    set best [evr_pick_net $candidates $pin_x $buffer_y $wanted [expr { 3 * $::env(EVR_CLOCK_REACH) }] $area]
   }
   if { $best eq "" } {
-    set best [evr_pick_net $candidates $pin_x $buffer_y $wanted inf]
+    set best [evr_pick_net $candidates $pin_x $buffer_y $wanted inf $area]
   }
   lassign $best net arrive distance
   set count [expr { max(0, round(($wanted - $arrive) / $::env(EVR_CLOCK_STAGE_DELAY))) }]
@@ -455,66 +692,58 @@ dict for {name terms} $pins_by_macro {
   foreach term $terms {
     [$inst findITerm $term] connect $macro_net
   }
-  lappend chains [list macro $buffer $buffer_name $rows $inst]
+  lappend chains [list macro $buffer $buffer_name $rows $inst $area $pin_x $buffer_y]
   puts [format "clock: %s (%d pins) on %s, %.0f um away, and %d buffers" $name [llength $terms] \
     [[lindex $best 0] getName] $distance $count]
 }
 
 # CHAIN TRIM
 # The chains above are counted from a fixed stage delay and wire delay, and every hook-up loads a
-# tree net that others were timed on. Each gate and macro is timed again, and its chain loses or
-# gains one buffer a round while it is off its target by more than half a stage. A gate's target
-# is the middle of its registers' range, not their median, because its latest registers set the
-# insertion and skew. The leaf buffers of wide nets are trimmed as gates are. A macro's target
-# follows the registers as they move.
-proc evr_chain_remove { load prefix } {
-  set net [$load getNet]
-  set driver [$net getFirstOutput]
-  if { $driver eq "NULL" || ![string match "${prefix}_*" [[$driver getInst] getName]] \
-      || [llength [$net getITerms]] != 2 } {
-    return 0
-  }
-  set buffer [$driver getInst]
-  set input [[$buffer findITerm A] getNet]
-  $load disconnect
-  $load connect $input
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-  return 1
-}
+# tree net that others were timed on. Each macro is timed again, and its chain loses or gains one
+# buffer a round while it is off its target by more than half a stage. A register group's target is
+# the latest tap's middle, and a macro's follows its row registers as they move.
 
 set stage $::env(EVR_CLOCK_STAGE_DELAY)
 for { set round 1 } { $round <= $::env(EVR_CLOCK_TRIM_ROUNDS) } { incr round } {
   estimate_parasitics -placement
-  set free_median [evr_median $free]
   set removed 0
   set added 0
   foreach chain $chains {
-    if { [lindex $chain 0] in {gate leaf} } {
-      lassign $chain kind gate prefix
-      set load [$gate findITerm [expr { $kind eq "gate" ? "CLK" : "A" }]]
-      set output [$gate findITerm [expr { $kind eq "gate" ? "GCLK" : "X" }]]
-      set times [lsort -real [lmap pin [evr_clock_sinks [$output getNet]] \
-        { get_property [get_pins $pin] arrival_max_rise }]]
-      set error [expr { ([lindex $times 0] + [lindex $times end]) / 2.0 - $free_median }]
-    } else {
-      lassign $chain kind buffer prefix rows macro
-      set load [$buffer findITerm A]
-      set target [expr { $free_median - $::env(EVR_MACRO_CLOCK_LEAD) }]
-      if { [llength $rows] } {
-        set row_early [lindex [lsort -real [lmap pin $rows { get_property $pin arrival_max_rise }]] 0]
-        set target [expr { min($target, $row_early - $::env(EVR_MACRO_CLOCK_LEAD)) }]
-      }
-      set late 0.0
-      foreach iterm [$macro getITerms] {
-        if { [string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
-          set late [expr { max($late, [get_property [get_pins [$macro getName]/[[$iterm getMTerm] getName]] arrival_max_rise]) }]
-        }
-      }
-      set error [expr { $late - $target }]
+    if { [lindex $chain 0] ne "macro" } {
+      continue
     }
+    lassign $chain kind buffer prefix rows macro area pin_x buffer_y
+    set load [$buffer findITerm A]
+    set target [expr { $::evr_clock_pad_target - $::env(EVR_MACRO_CLOCK_LEAD) }]
+    if { [llength $rows] } {
+      set row_early [lindex [lsort -real [lmap pin $rows { get_property $pin arrival_max_rise }]] 0]
+      set target [expr { min($target, $row_early - $::env(EVR_MACRO_CLOCK_LEAD)) }]
+    }
+    set late 0.0
+    foreach iterm [$macro getITerms] {
+      if { [string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
+        set late [expr { max($late, [get_property [get_pins [$macro getName]/[[$iterm getMTerm] getName]] arrival_max_rise]) }]
+      }
+    }
+    set error [expr { $late - $target }]
     if { $error > 0.6 * $stage } {
-      incr removed [evr_chain_remove $load $prefix]
+      if { [evr_chain_remove $load $prefix] } {
+        incr removed
+        continue
+      }
+
+      # With no chain buffer left, a late macro moves to an earlier net of its area.
+      set wanted [expr { [get_property [get_pins [$buffer getName]/A] arrival_max_rise] - $error }]
+      set candidates [evr_free_nets]
+      set best [evr_pick_net $candidates $pin_x $buffer_y $wanted [expr { 3 * $::env(EVR_CLOCK_REACH) }] $area]
+      if { $best ne "" && [lindex $best 0] ne [$load getNet] } {
+        lassign $best net arrive distance
+        set count [expr { max(0, round(($wanted - $arrive) / $stage)) }]
+        set net [evr_clock_chain "${prefix}_move_$round" $count $net $pin_x $buffer_y]
+        $load disconnect
+        $load connect $net
+        incr removed
+      }
     } elseif { $error < -0.6 * $stage } {
       lassign [$load getAvgXY] ok x y
       set net [evr_clock_chain "${prefix}_trim_$round" 1 [$load getNet] [expr { $x / double($dbu) }] \
@@ -524,8 +753,7 @@ for { set round 1 } { $round <= $::env(EVR_CLOCK_TRIM_ROUNDS) } { incr round } {
       incr added
     }
   }
-  puts [format "clock: trim round %d, free median %.3f ns, %d chain buffers removed, %d added" \
-    $round $free_median $removed $added]
+  puts [format "clock: macro trim round %d, %d chain buffers removed, %d added" $round $removed $added]
   if { !$removed && !$added } {
     break
   }
@@ -611,13 +839,14 @@ estimate_parasitics -placement
 # The SDC holds scan_en, test_mode and bist_start by case analysis, so the resizer would leave their
 # nets unbuffered and repair none of the shift and BIST paths (the reset bypass, the BIST start
 # synchronizer). The case is lifted for every repair from here on and stays lifted in the SDC that
-# the later stages read, and sign-off's modes hold the ports again. scan_en and test_mode are
-# constant in every mode that sign-off times, so paths from them are cut, and only paths through
-# the logic that they select are timed.
+# the later stages read, and sign-off's modes hold the ports again. test_mode is constant in every
+# mode that sign-off times, so paths from it are cut, and only paths through the logic that it
+# selects are timed. scan_en is timed for hold, and for setup only at sign-off in shift mode.
 foreach port $::env(EVR_HELD_PORTS) {
   unset_case_analysis [get_ports $port]
 }
 set_false_path -from [get_ports $::env(EVR_STATIC_PORTS)]
+set_false_path -setup -from [get_ports $::env(EVR_SHIFT_PORTS)]
 estimate_parasitics -placement
 repair_design_helper
 
