@@ -94,14 +94,6 @@ set_input_delay {*}$cam_arrival -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$cam_arrival -max $budget [get_ports {scan_out[7]}]
 set_output_delay {*}$cam_arrival -min 0.0 [get_ports {scan_out[7]}]
 
-# scan_en also enables chain 7 on cam_clk, and each register is timed against the port delay of its
-# own clock. The enable is one tester pin, so its core_clk delay is cut only to cam_clk registers and
-# its cam_clk delay only to core_clk registers. Only shift mode leaves scan_en free.
-set_input_delay {*}$cam_arrival -max $budget -add_delay [get_ports scan_en]
-set_input_delay {*}$cam_arrival -min 0.0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cam_clk]
-set_false_path -from [get_clocks cam_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-
 # RESETS
 # core_rst_n and cam_rst_n are asynchronous and feed only the two-flop reset synchronizers (every register of
 # their domain in test mode, through the bypass). Bound the pin-to-register delay in place of recovery, and cut
