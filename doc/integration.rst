@@ -8,10 +8,10 @@ TopMetal2 taps of the chip. The block has two clocks, ``core_clk`` at 115 MHz an
 which are asynchronous to each other. Port behaviour is in "Interface of the event router" and is not
 repeated here.
 
-Every figure names the run that produced it. The figures come from the layout of run 015, which sign-off run
-full4 judged and full5 judged again (run 016). Figures marked "views 015" come from the hand-off views that
-``make views`` wrote from that layout. They will change with the final layout, and each one will then be
-replaced by the figure from the final run.
+Every figure names the run that produced it. The figures come from the final layout of run 018, which
+sign-off run full6 judged. Figures marked "views 018" come from the hand-off views that ``make views`` wrote
+from that layout. Full6 ended in SIGNOFF FAIL, with constrained as its only failed check, on the shift-mode
+timing of ``scan_en`` (see Scan).
 
 Views
 -----
@@ -46,6 +46,9 @@ Note the following for tools that read the views:
   platform has one set of nominal extraction rules.
 - The Liberty models were written with the test ports held at 0, so ``test_mode``, ``scan_en`` and
   ``bist_start`` have no arcs. ``st_data[31]`` is always 0 and has no arc either.
+- ``evr_func.sdc`` and ``evr_bist.sdc`` hold ``scan_en`` at 0. In ``evr_shift.sdc`` it is free and has an
+  input delay against each clock (see Scan), so shift timing of ``scan_en`` needs that SDC with the netlist
+  and SPEF, not the Liberty model.
 - VDD and VSS are ``pg_pin`` groups with a voltage map, and the cell area is the outline, 3,884,590 um2.
 - The SDC files were read on the extracted layout with the tree built. Their port delays name one register
   clock pin near the clock's mean arrival as ``-reference_pin``, so they time the block alone, not the chip.
@@ -55,7 +58,7 @@ Outline and pins
 
 The die is 2406.72 x 1614.06 um and the core 2386.56 x 1591.38 um, with the long edges north and south (see
 "Floorplan and power grid", Outline). Every signal pin is a 0.20 x 0.72 um rectangle that touches its die
-edge. Positions are pin centres, measured from the south-west corner along the edge (views 015).
+edge. Positions are pin centres, measured from the south-west corner along the edge (views 018).
 
 ======  ======  ==============================================  ======================  ==========
 side    layer   pins, in order along the edge                   position (um)           pitch (um)
@@ -97,7 +100,7 @@ Taps
 Each rail enters at five TopMetal2 taps of the chip: at the quarter points of the north and south edges and
 at the die centre. Under each tap the block has a pair of TopMetal1 tap column straps, 28 um wide and 4 um
 apart, which run the full die height. The VDD strap lies west of the column centre and the VSS strap east
-of it. Sign-off's IR analysis feeds each rail at a 28 x 28 um square of its strap at each tap (full5).
+of it. Sign-off's IR analysis feeds each rail at a 28 x 28 um square of its strap at each tap (full6).
 
 ====  ======================  =====================================
 rail  strap x (um)            tap centres (um)
@@ -124,24 +127,24 @@ rate, full fan-out to all eight cores, every queue writing and draining), at the
 ============================================  ======================  =======================================
 figure                                        value                   run
 ============================================  ======================  =======================================
-power, total                                  133.1 mW                sign-off full4 and full5
-power of the SRAM macros                      75.2 mW                 sign-off full4
-power of the clock network                    20.5 mW                 sign-off full4
-current of a rail at 1.20 V                   110.9 mA                full4, from the total
-current of a rail at 1.25 times               138.6 mA                full4, from the total
-mean current of a tap at 1.25 times           27.7 mA                 full4, from the total over five taps
-largest tap strap current at 1.25 times       25.3 mA (VSS)           ``make check-current-density``, full4
-static drop at the workload, VDD and VSS      5.63 and 6.26 mV        ``make check-current-density``, full4
-                                              (0.47 and 0.52%)
-static drop at 1.25 times, VDD and VSS        7.04 and 7.83 mV        ``make check-current-density``, full4
-                                              (0.59 and 0.65%)
-worst current density at 1.25 times           63.0% of the DC limit   ``make check-current-density``, full4
-worst via current density at 1.25 times       9.9% of the DC limit    ``make check-current-density``, full4
+power, total                                  133.0 mW                sign-off full6, run 018
+power of the SRAM macros                      75.2 mW                 sign-off full6, run 018
+power of the clock network                    20.5 mW                 sign-off full6, run 018
+current of a rail at 1.20 V                   110.8 mA                full6, from the total
+current of a rail at 1.25 times               138.5 mA                full6, from the total
+mean current of a tap at 1.25 times           27.7 mA                 full6, from the total over five taps
+largest tap strap current at 1.25 times       25.4 mA (VSS)           ``make check-current-density``, full6
+static drop at the workload, VDD and VSS      4.93 and 6.64 mV        ``make check-current-density``, full6
+                                              (0.41 and 0.55%)
+static drop at 1.25 times, VDD and VSS        6.16 and 8.30 mV        ``make check-current-density``, full6
+                                              (0.51 and 0.69%)
+worst current density at 1.25 times           63.4% of the DC limit   ``make check-current-density``, full6
+worst via current density at 1.25 times       10.0% of the DC limit   ``make check-current-density``, full6
 ============================================  ======================  =======================================
 
-The specification's limit is 2% at 1.25 times the workload. The block takes 0.65% of it, so the chip's grid
-from its supply to the ten taps may drop at most 1.35% (16.2 mV) at 1.25 times, if the limit covers both
-levels. The current density limit is 70%, and the worst point is a cell's Metal1 pin.
+The specification's limit is 2% at 1.25 times the workload. The block takes 0.69% of it, so the chip's grid
+from its supply to the ten taps may drop at most 1.31% (15.7 mV) at 1.25 times, if the limit covers both
+levels. The current density limit is 70%, and the worst point is on Metal1 at a cell's supply pin.
 
 Clocks
 ------
@@ -155,18 +158,21 @@ and status receiver's flops) must arrive at the same time as this mean.
 clock       corner  mean arrival (ns)   Liberty clock tree      run
                                         path, min to max (ns)
 ==========  ======  ==================  ======================  ==================
-core_clk    slow    2.445               1.964 to 2.972          full4, views 015
-core_clk    typ     1.595               1.277 to 1.985          full4, views 015
-core_clk    fast    1.118               0.887 to 1.413          full4, views 015
-cam_clk     slow    0.794               0.749 to 1.019          full4, views 015
-cam_clk     typ     0.499               0.477 to 0.645          full4, views 015
-cam_clk     fast    0.338               0.324 to 0.437          full4, views 015
+core_clk    slow    2.150               1.893 to 2.297          full6, views 018
+core_clk    typ     1.357               1.199 to 1.467          full6, views 018
+core_clk    fast    0.919               0.807 to 0.997          full6, views 018
+cam_clk     slow    0.804               0.602 to 0.793          full6, views 018
+cam_clk     typ     0.505               0.384 to 0.505          full6, views 018
+cam_clk     fast    0.342               0.262 to 0.343          full6, views 018
 ==========  ======  ==================  ======================  ==================
 
-The registers on port paths lie within 0.222 ns of the mean (sign-off full4, port skew). The tree does not
-meet the specification's insertion and skew targets at slow: ``make check-clock`` reads an insertion of
-3.134 ns against 3.0 ns and a skew of 1.049 ns against 0.6 ns, macro clock pins included, and 1.483 ns and
-0.549 ns at fast (run 015). This miss stands in the open items of the sign-off configuration.
+The mean arrival is taken over every register of the clock, and the Liberty column is the model's clock
+tree path averaged over its table, so the mean can lie outside that range (``cam_clk`` at slow). The
+registers on port paths lie within 0.203 ns of the mean (sign-off full6, port skew). The tree meets the
+specification's insertion and skew targets. ``make check-clock`` reads an insertion of 2.471 ns against
+3.0 ns and a skew of 0.407 ns against 0.6 ns at slow, macro clock pins included, and 1.055 ns and 0.192 ns
+at fast (full6, run 018). The clock pins of each SRAM bank arrive at least 0.116 ns before its row
+registers at slow.
 
 Interface timing
 ----------------
@@ -176,7 +182,7 @@ status stream 3.5 ns, channels 4.8 ns out and 4.4 ns in, test pins 20% of the pe
 its setup arc when the chip launches it its budget after the mean arrival, and its hold arc when it
 changes right at the mean arrival. An output must reach a chip register, clocked at the mean arrival, its
 budget before the next edge, with 20 fF of load. Setup uncertainty (3%) and 50 ps of hold uncertainty are
-taken off. The table gives the worst port of each interface (views 015, with the mean arrivals of full4).
+taken off. The table gives the worst port of each interface (views 018, with the mean arrivals of full6).
 The late arc is the setup arc of an input or the clock to output of an output, and the early arc is the hold
 arc of an input or the faster clock to output of an output.
 
@@ -184,28 +190,29 @@ arc of an input or the faster clock to output of an output.
 interface       corner  late arc (ns)                   margin      early arc (ns)              margin
                                                         (ns)                                    (ns)
 ==============  ======  ==============================  ==========  ==========================  ==========
-camera link     slow    ``cam_valid`` setup 0.479       +3.927      ``cam_data[26]`` 0.216      +0.528
-camera link     typ     ``cam_valid`` setup 0.273       +4.428      ``cam_data[26]`` 0.163      +0.286
-camera link     fast    ``cam_valid`` setup 0.155       +4.707      ``cam_data[26]`` 0.133      +0.155
-status stream   slow    ``st_ready`` setup 1.972        +3.433      ``st_data[26]`` 1.287       +0.443
-status stream   typ     ``st_ready`` setup 1.198        +4.504      ``st_data[5]`` 0.805        +0.256
-status stream   fast    ``st_ready`` setup 0.720        +5.142      ``st_data[5]`` 0.543        +0.155
-channels out    slow    ``ch6_valid`` 4.357             +1.722      ``ch2_data[9]`` 2.802       +0.307
-channels out    typ     ``ch6_valid`` 2.716             +2.513      ``ch2_data[9]`` 1.818       +0.173
-channels out    fast    ``ch6_valid`` 1.785             +2.967      ``ch5_data[28]`` 1.252      +0.085
-channels in     slow    ``ch2_ready`` setup 1.266       +0.323      ``ch3_ready`` 1.548         +0.848
-channels in     typ     ``ch2_ready`` setup 0.594       +1.845      ``ch3_ready`` 1.039         +0.506
-channels in     fast    ``ch2_ready`` setup 0.252       +2.664      ``ch3_ready`` 0.754         +0.314
-test pins       slow    ``scan_in[0]`` setup -0.769     +5.019      ``scan_out[0]`` 3.071       +0.575
-test pins       typ     ``scan_in[0]`` setup -0.576     +5.676      ``bist_done`` 1.942         +0.297
-test pins       fast    ``scan_in[0]`` setup -0.456     +6.033      ``scan_out[2]`` 1.312       +0.144
+camera link     slow    ``cam_valid`` setup 0.481       +3.915      ``cam_ready`` 1.438         +0.583
+camera link     typ     ``cam_data[31]`` setup 0.278    +4.417      ``cam_ready`` 0.886         +0.331
+camera link     fast    ``cam_valid`` setup 0.158       +4.700      ``cam_ready`` 0.591         +0.199
+status stream   slow    ``st_ready`` setup 1.809        +3.587      ``st_data[26]`` 1.264       +0.409
+status stream   typ     ``st_ready`` setup 1.104        +4.591      ``st_data[26]`` 0.792       +0.236
+status stream   fast    ``st_ready`` setup 0.668        +5.190      ``st_data[26]`` 0.536       +0.144
+channels out    slow    ``ch3_data[0]`` 3.700           +2.084      ``ch0_data[17]`` 2.497      +0.297
+channels out    typ     ``ch3_data[0]`` 2.278           +2.712      ``ch0_data[17]`` 1.576      +0.169
+channels out    fast    ``ch3_data[0]`` 1.471           +3.082      ``ch0_data[17]`` 1.067      +0.098
+channels in     slow    ``ch0_ready`` setup 1.460       +0.424      ``ch5_ack`` 1.333           +0.767
+channels in     typ     ``ch0_ready`` setup 0.811       +1.866      ``ch5_ack`` 0.872           +0.434
+channels in     fast    ``ch0_ready`` setup 0.425       +2.689      ``ch5_ack`` 0.621           +0.248
+test pins       slow    ``scan_in[4]`` setup -0.855     +5.400      ``scan_out[0]`` 2.614       +0.414
+test pins       typ     ``scan_in[4]`` setup -0.573     +5.911      ``scan_out[0]`` 1.643       +0.236
+test pins       fast    ``scan_in[4]`` setup -0.417     +6.193      ``scan_out[0]`` 1.105       +0.135
 ==============  ======  ==============================  ==========  ==========================  ==========
 
 These margins count from the mean arrival without on-chip variation. Sign-off launches the input from the
-late arrival of its reference register (2.568 ns, against the mean of 2.445 ns) with 5% derates on the
-path, and it found only +0.010 ns of setup slack on ``ch2_ready`` at slow (full4), against +0.323 ns here.
-The chip must therefore keep ``chN_ready`` within its 4.4 ns budget with its own derates included. The model holds one clock to output arc per corner, so the output hold margins use the faster of
-the rising and falling arcs and are optimistic by the early derate.
+late arrival of its reference register (2.257 ns, against the mean of 2.150 ns) with 5% derates on the
+path, and it found +0.206 ns of setup slack on ``ch0_ready`` at slow (full6, into the enable of a queue's
+clock gate), against +0.424 ns here. The chip must therefore keep ``chN_ready`` within its 4.4 ns budget
+with its own derates included. The model holds one clock to output arc per corner, so the output hold
+margins use the faster of the rising and falling arcs and are optimistic by the early derate.
 
 Resets
 ------
@@ -247,7 +254,7 @@ Scan
 ~~~~
 
 There are eight chains. Chains 0 to 6 are on ``core_clk`` and chain 7 on ``cam_clk``, so no chain mixes
-clocks. ``make check-scan`` shifted a marker through every chain of the run 015 layout's netlist.
+clocks. ``make check-scan`` shifted a marker through every chain of the final layout's netlist (run 018).
 
 ==========  ==========  ======================================  ==========
 chain       clock       ports                                   flops
@@ -266,8 +273,17 @@ The shift procedure, as ``make check-scan`` runs it:
 4. Read ``scan_out`` before the next rising edge. A full load takes 699 shifts, the length of chain 7, so
    the patterns of the shorter chains are padded at the front.
 
-Capture was not simulated, and sign-off full4 did not time the change of ``scan_en`` between shift and
-capture.
+Capture was not simulated.
+
+In shift mode ``scan_en`` is a free port. Because it enables chains on both clocks, ``evr_shift.sdc`` gives
+it an input delay of 0 to 10 ns (20% of the 50 ns period) against the mean arrival of each clock, and cuts
+each delay to the registers of the other clock. The tester must therefore change ``scan_en`` no earlier
+than the later of the two mean arrivals and no later than 10 ns after the earlier one, which needs both
+clocks in phase from one source, as ``make check-scan`` runs them. Sign-off full6 timed this in shift mode
+at every corner. The worst hold slack from ``scan_en`` is +1.254 ns at slow and +0.428 ns at fast (the SCE
+pin of a remap test register), and the setup slack is above 30 ns. The constrained check of full6 fails on
+the two cut pairings, which it reads as clock crossings without a bound (699 endpoints from ``core_clk`` to
+``cam_clk`` and 6,430 the other way).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -284,7 +300,7 @@ All 14 SRAMs are tested at once at ``core_clk`` through their BIST ports with Ma
    core reset.
 5. The tables are undefined after the run, and routing is disabled, so the host configures the block again.
 
-``make check-bist`` ran this on the final netlist of run 015: all macros passed in 5,139 cycles, and a stuck
+``make check-bist`` ran this on the final netlist of run 018: all macros passed in 5,139 cycles, and a stuck
 output bit planted in bank 2 set ``bist_fail``.
 
 Estimates and what was not run
@@ -292,7 +308,7 @@ Estimates and what was not run
 
 The following figures rest on the SRAMs' abstract or typical-only models and are estimates:
 
-- Power (133.1 mW, of which 75.2 mW in the SRAMs) is at the typical corner only, from the SRAMs' Liberty
+- Power (133.0 mW, of which 75.2 mW in the SRAMs) is at the typical corner only, from the SRAMs' Liberty
   energies, with activity from a run without cell delays, so glitch power is left out.
 - Drop and current density place each SRAM's current at its supply pins. The grid inside the macros is not
   analysed.
@@ -302,8 +318,7 @@ The following figures rest on the SRAMs' abstract or typical-only models and are
 
 What was not run:
 
-- No view of the final layout exists yet. Every figure marked full4, full5, run 015 or views 015 is of the
-  layout of run 015.
+- The DRC check of sign-off full6 left density out.
 - No chip-level timing was run with these views. The interface margins above come from the Liberty and the
   mean arrivals alone.
 - Scan capture, at-speed test and ATPG were not run. BIST was run fault-free and with one planted fault.
