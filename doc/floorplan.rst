@@ -198,6 +198,60 @@ pulled together before the chains are stitched. The place stage then repairs set
 corner, after its own slew, capacitance and fanout repair and before detailed placement, because
 timing must close placed. Hold is repaired after the clock tree, where the macro inputs need it.
 
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the north edge. The trunk runs to the centre gap in the north edge strip
+and down the gap to the middle of the lane channel. From there every branch runs through free channels only: a
+node in the centre gap for each channel, a run along each channel to a tap in the middle of each half, and runs
+west to three taps in the west strip. The two queue channels next to the lane channel carry the branches to the
+west strip's taps above and below its macros, and the spine channel carries the one to its middle tap. Trunk,
+branches and taps are sg13g2_buf_16, at most 600 um apart, placed by ``flow/scripts/cts.tcl`` before the tree
+builder runs.
+
+Each sink moves to the tap of the area it sits in (``flow/scripts/clock_regions.tcl``). The areas are the two
+halves of each of the seven channels, split at the centre gap, and the west strip above, beside and below its
+macros. The east strip and the centre gap join the nearest channel, since both open into it. The tree builder
+then sees one tap at a time, so no net below a tap has to cross a macro row. Clock gates, the buffers of the
+wide-net register groups and the 14 macro clock buffers are hung only on nets below the tap of their own area
+(for a macro, the area of its pin channel).
+
+The taps are one to four buffers from the lane channel, and their trees differ with their sink counts. They are
+balanced by padding rather than by the drivers: every register group (the registers on one clock net) is brought
+to within 0.05 ns of the latest group's middle by chains of sg13g2_buf_2, each placed as high in the tree as all
+groups below it allow. The macro clock pins lead the registers' middle by 0.15 ns, and a bank also leads its own
+row registers, which keeps the macros inside the skew window.
+
+The table gives each tap at the clock tree stage of the final build (slow corner, placement parasitics): its
+direct sinks (registers and clock gates), the registers below it, the arrival at its input after padding and
+the range of its registers.
+
+================  =====  =========  ========  ==============
+tap               sinks  registers  input     registers
+================  =====  =========  ========  ==============
+channel_0_west    1      1          2.018 ns  2.147 ns
+channel_0_east    19     112        1.055 ns  2.074-2.203 ns
+channel_1_west    52     145        1.160 ns  2.097-2.269 ns
+channel_1_east    78     171        1.061 ns  2.102-2.229 ns
+channel_2_west    103    103        1.522 ns  2.210-2.235 ns
+channel_2_east    64     187        1.094 ns  2.102-2.314 ns
+channel_3_west    441    812        0.531 ns  2.034-2.317 ns
+channel_3_east    27     920        0.508 ns  2.077-2.271 ns
+channel_4_west    54     54         1.314 ns  2.105-2.204 ns
+channel_4_east    51     51         1.503 ns  2.167-2.260 ns
+channel_5_west    87     273        0.901 ns  2.096-2.209 ns
+channel_5_east    101    287        1.061 ns  2.085-2.218 ns
+channel_6_west    9      9          1.732 ns  2.155-2.233 ns
+channel_6_east    5      5          1.828 ns  2.160-2.162 ns
+west_north        384    384        1.018 ns  2.063-2.203 ns
+west_middle       231    231        1.529 ns  2.187-2.301 ns
+west_south        608    701        1.012 ns  2.109-2.203 ns
+================  =====  =========  ========  ==============
+
+Channels are numbered from the south edge strip (0) to the north edge strip (6); channel 3 is the lane channel.
+Tree nets above the leaves run on Metal4 to TopMetal1 with double width and spacing. Run 017 gives the versions
+that led here and the figures at the clock tree and global route stages, and run 018 the routed ones.
+
 Scan
 ----
 

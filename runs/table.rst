@@ -25,4 +25,6 @@ run  change                                 stage  WNS func/shift/bist (ns)  TNS
 014  frozen design routed, ECO clock fix    final  -0.22 / -0.43 / -0.43     -0.69          -0.02      0         0    706,709     56.9%
 015  ECO in two rounds, drivers sized up    final  +0.01 / +0.74 / +0.01     0              +0.09      0         0    711,624     57.1%
 016  sign-off rerun, SIGNOFF PASS           final  +0.01 / +0.74 / +0.01     0              +0.09      0         0    711,624     57.1%
+017  clock tree by area, padded groups      grt    +0.06 (func, grt)         0              +0.05      0         n/r  n/r         n/r
+018  area tree routed, scan_en free         final  +0.08 / +0.51 / +0.08     0              +0.10      0         0    708,311     57.0%
 ===  =====================================  =====  ========================  =============  =========  ========  ===  ==========  ===========
