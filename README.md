@@ -95,6 +95,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
+Hand-off views: `make views` builds them from the final layout into `build/evr/views` (GDS, LEF, Liberty at
+slow, typical and fast, netlist, SPEF at each corner, SDC of each mode), `make check-views` reads them against
+the floorplan and the port budgets, and `make views-commit` copies the LEF and the Liberty files into `views/`.
+
 Other targets: `make bench` (testbench on the RTL), `make place` (synthesis to placement in `build/evr`),
 `make early` (constraint checks on the placed database), `make model` (the protocol models, outside CI),
 and `make signoff`, which builds the layout from the committed files through the ECO and the hand-off
