@@ -8,10 +8,11 @@ TopMetal2 taps of the chip. The block has two clocks, ``core_clk`` at 115 MHz an
 which are asynchronous to each other. Port behaviour is in "Interface of the event router" and is not
 repeated here.
 
-Every figure names the run that produced it. The figures come from the final layout of run 018, which
-sign-off run full6 judged. Figures marked "views 018" come from the hand-off views that ``make views`` wrote
-from that layout. Full6 ended in SIGNOFF FAIL, with constrained as its only failed check, on the shift-mode
-timing of ``scan_en`` (see Scan).
+Every figure names the run that produced it. The figures come from the final layout of run 019, which
+sign-off run full7 judged. Figures marked "views 019" come from the hand-off views that ``make views`` wrote
+from that layout. Run 019 rebuilt the block from synthesis after the shift-mode constraints changed, and its
+final DEF is the same as that of run 018. Full7 ended with the verdict ``SIGNOFF PASS evr: 30 passed; not
+applicable: frozen, levels, faults, record``.
 
 Views
 -----
@@ -46,9 +47,8 @@ Note the following for tools that read the views:
   platform has one set of nominal extraction rules.
 - The Liberty models were written with the test ports held at 0, so ``test_mode``, ``scan_en`` and
   ``bist_start`` have no arcs. ``st_data[31]`` is always 0 and has no arc either.
-- ``evr_func.sdc`` and ``evr_bist.sdc`` hold ``scan_en`` at 0. In ``evr_shift.sdc`` it is free and has an
-  input delay against each clock (see Scan), so shift timing of ``scan_en`` needs that SDC with the netlist
-  and SPEF, not the Liberty model.
+- Every SDC file holds ``scan_en`` by case analysis, at 0 in ``evr_func.sdc`` and ``evr_bist.sdc`` and at 1
+  in ``evr_shift.sdc``, so no view times the scan enable tree (see Scan).
 - VDD and VSS are ``pg_pin`` groups with a voltage map, and the cell area is the outline, 3,884,590 um2.
 - The SDC files were read on the extracted layout with the tree built. Their port delays name one register
   clock pin near the clock's mean arrival as ``-reference_pin``, so they time the block alone, not the chip.
@@ -58,7 +58,7 @@ Outline and pins
 
 The die is 2406.72 x 1614.06 um and the core 2386.56 x 1591.38 um, with the long edges north and south (see
 "Floorplan and power grid", Outline). Every signal pin is a 0.20 x 0.72 um rectangle that touches its die
-edge. Positions are pin centres, measured from the south-west corner along the edge (views 018).
+edge. Positions are pin centres, measured from the south-west corner along the edge (views 019).
 
 ======  ======  ==============================================  ======================  ==========
 side    layer   pins, in order along the edge                   position (um)           pitch (um)
@@ -100,7 +100,7 @@ Taps
 Each rail enters at five TopMetal2 taps of the chip: at the quarter points of the north and south edges and
 at the die centre. Under each tap the block has a pair of TopMetal1 tap column straps, 28 um wide and 4 um
 apart, which run the full die height. The VDD strap lies west of the column centre and the VSS strap east
-of it. Sign-off's IR analysis feeds each rail at a 28 x 28 um square of its strap at each tap (full6).
+of it. Sign-off's IR analysis feeds each rail at a 28 x 28 um square of its strap at each tap (full7).
 
 ====  ======================  =====================================
 rail  strap x (um)            tap centres (um)
@@ -127,19 +127,19 @@ rate, full fan-out to all eight cores, every queue writing and draining), at the
 ============================================  ======================  =======================================
 figure                                        value                   run
 ============================================  ======================  =======================================
-power, total                                  133.0 mW                sign-off full6, run 018
-power of the SRAM macros                      75.2 mW                 sign-off full6, run 018
-power of the clock network                    20.5 mW                 sign-off full6, run 018
-current of a rail at 1.20 V                   110.8 mA                full6, from the total
-current of a rail at 1.25 times               138.5 mA                full6, from the total
-mean current of a tap at 1.25 times           27.7 mA                 full6, from the total over five taps
-largest tap strap current at 1.25 times       25.4 mA (VSS)           ``make check-current-density``, full6
-static drop at the workload, VDD and VSS      4.93 and 6.64 mV        ``make check-current-density``, full6
+power, total                                  133.0 mW                sign-off full7, run 019
+power of the SRAM macros                      75.2 mW                 sign-off full7, run 019
+power of the clock network                    20.5 mW                 sign-off full7, run 019
+current of a rail at 1.20 V                   110.8 mA                full7, from the total
+current of a rail at 1.25 times               138.5 mA                full7, from the total
+mean current of a tap at 1.25 times           27.7 mA                 full7, from the total over five taps
+largest tap strap current at 1.25 times       25.4 mA (VSS)           ``make check-current-density``, full7
+static drop at the workload, VDD and VSS      4.93 and 6.64 mV        ``make check-current-density``, full7
                                               (0.41 and 0.55%)
-static drop at 1.25 times, VDD and VSS        6.16 and 8.30 mV        ``make check-current-density``, full6
+static drop at 1.25 times, VDD and VSS        6.16 and 8.30 mV        ``make check-current-density``, full7
                                               (0.51 and 0.69%)
-worst current density at 1.25 times           63.4% of the DC limit   ``make check-current-density``, full6
-worst via current density at 1.25 times       10.0% of the DC limit   ``make check-current-density``, full6
+worst current density at 1.25 times           63.4% of the DC limit   ``make check-current-density``, full7
+worst via current density at 1.25 times       10.0% of the DC limit   ``make check-current-density``, full7
 ============================================  ======================  =======================================
 
 The specification's limit is 2% at 1.25 times the workload. The block takes 0.69% of it, so the chip's grid
@@ -158,20 +158,20 @@ and status receiver's flops) must arrive at the same time as this mean.
 clock       corner  mean arrival (ns)   Liberty clock tree      run
                                         path, min to max (ns)
 ==========  ======  ==================  ======================  ==================
-core_clk    slow    2.150               1.893 to 2.297          full6, views 018
-core_clk    typ     1.357               1.199 to 1.467          full6, views 018
-core_clk    fast    0.919               0.807 to 0.997          full6, views 018
-cam_clk     slow    0.804               0.602 to 0.793          full6, views 018
-cam_clk     typ     0.505               0.384 to 0.505          full6, views 018
-cam_clk     fast    0.342               0.262 to 0.343          full6, views 018
+core_clk    slow    2.150               1.893 to 2.297          full7, views 019
+core_clk    typ     1.357               1.199 to 1.467          full7, views 019
+core_clk    fast    0.919               0.807 to 0.997          full7, views 019
+cam_clk     slow    0.804               0.602 to 0.793          full7, views 019
+cam_clk     typ     0.505               0.384 to 0.505          full7, views 019
+cam_clk     fast    0.342               0.262 to 0.343          full7, views 019
 ==========  ======  ==================  ======================  ==================
 
 The mean arrival is taken over every register of the clock, and the Liberty column is the model's clock
 tree path averaged over its table, so the mean can lie outside that range (``cam_clk`` at slow). The
-registers on port paths lie within 0.203 ns of the mean (sign-off full6, port skew). The tree meets the
+registers on port paths lie within 0.122 ns of the mean (sign-off full7, port skew). The tree meets the
 specification's insertion and skew targets. ``make check-clock`` reads an insertion of 2.471 ns against
 3.0 ns and a skew of 0.407 ns against 0.6 ns at slow, macro clock pins included, and 1.055 ns and 0.192 ns
-at fast (full6, run 018). The clock pins of each SRAM bank arrive at least 0.116 ns before its row
+at fast (full7, run 019). The clock pins of each SRAM bank arrive at least 0.116 ns before its row
 registers at slow.
 
 Interface timing
@@ -182,7 +182,7 @@ status stream 3.5 ns, channels 4.8 ns out and 4.4 ns in, test pins 20% of the pe
 its setup arc when the chip launches it its budget after the mean arrival, and its hold arc when it
 changes right at the mean arrival. An output must reach a chip register, clocked at the mean arrival, its
 budget before the next edge, with 20 fF of load. Setup uncertainty (3%) and 50 ps of hold uncertainty are
-taken off. The table gives the worst port of each interface (views 018, with the mean arrivals of full6).
+taken off. The table gives the worst port of each interface (views 019, with the mean arrivals of full7).
 The late arc is the setup arc of an input or the clock to output of an output, and the early arc is the hold
 arc of an input or the faster clock to output of an output.
 
@@ -209,7 +209,7 @@ test pins       fast    ``scan_in[4]`` setup -0.417     +6.193      ``scan_out[0
 
 These margins count from the mean arrival without on-chip variation. Sign-off launches the input from the
 late arrival of its reference register (2.257 ns, against the mean of 2.150 ns) with 5% derates on the
-path, and it found +0.206 ns of setup slack on ``ch0_ready`` at slow (full6, into the enable of a queue's
+path, and it found +0.206 ns of setup slack on ``ch0_ready`` at slow (full7, into the enable of a queue's
 clock gate), against +0.424 ns here. The chip must therefore keep ``chN_ready`` within its 4.4 ns budget
 with its own derates included. The model holds one clock to output arc per corner, so the output hold
 margins use the faster of the rising and falling arcs and are optimistic by the early derate.
@@ -254,7 +254,7 @@ Scan
 ~~~~
 
 There are eight chains. Chains 0 to 6 are on ``core_clk`` and chain 7 on ``cam_clk``, so no chain mixes
-clocks. ``make check-scan`` shifted a marker through every chain of the final layout's netlist (run 018).
+clocks. ``make check-scan`` shifted a marker through every chain of the final layout's netlist (run 019).
 
 ==========  ==========  ======================================  ==========
 chain       clock       ports                                   flops
@@ -275,15 +275,16 @@ The shift procedure, as ``make check-scan`` runs it:
 
 Capture was not simulated.
 
-In shift mode ``scan_en`` is a free port. Because it enables chains on both clocks, ``evr_shift.sdc`` gives
-it an input delay of 0 to 10 ns (20% of the 50 ns period) against the mean arrival of each clock, and cuts
-each delay to the registers of the other clock. The tester must therefore change ``scan_en`` no earlier
-than the later of the two mean arrivals and no later than 10 ns after the earlier one, which needs both
-clocks in phase from one source, as ``make check-scan`` runs them. Sign-off full6 timed this in shift mode
-at every corner. The worst hold slack from ``scan_en`` is +1.254 ns at slow and +0.428 ns at fast (the SCE
-pin of a remap test register), and the setup slack is above 30 ns. The constrained check of full6 fails on
-the two cut pairings, which it reads as clock crossings without a bound (699 endpoints from ``core_clk`` to
-``cam_clk`` and 6,430 the other way).
+Shift mode holds ``scan_en`` at 1 by case analysis, as the other modes hold it at 0, so sign-off does not
+time the scan enable tree in any mode. The pin enables chain 7 on ``cam_clk`` as well as the ``core_clk``
+chains. We left it free in shift mode on the run 018 layout, with its 10 ns budget against each clock, and
+its paths into the other clock's registers failed sign-off's bound on clock crossings (see "Timing
+constraints", Port budgets).
+
+The tester must therefore change ``scan_en`` only while both clocks are stopped, at least one shift period
+(50 ns) after the last rising edge and before the next one. Our own timing of the free pin on the run 018
+layout, whose DEF is that of run 019, gave +30.10 ns of setup slack and +1.25 ns of hold slack at slow, so
+the tree settles well within that period.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -300,7 +301,7 @@ All 14 SRAMs are tested at once at ``core_clk`` through their BIST ports with Ma
    core reset.
 5. The tables are undefined after the run, and routing is disabled, so the host configures the block again.
 
-``make check-bist`` ran this on the final netlist of run 018: all macros passed in 5,139 cycles, and a stuck
+``make check-bist`` ran this on the final netlist of run 019: all macros passed in 5,139 cycles, and a stuck
 output bit planted in bank 2 set ``bist_fail``.
 
 Estimates and what was not run
@@ -318,7 +319,8 @@ The following figures rest on the SRAMs' abstract or typical-only models and are
 
 What was not run:
 
-- The DRC check of sign-off full6 left density out.
+- The DRC check of sign-off full7 left density out.
+- Sign-off did not time the scan enable tree in any mode (see Scan).
 - No chip-level timing was run with these views. The interface margins above come from the Liberty and the
   mean arrivals alone.
 - Scan capture, at-speed test and ATPG were not run. BIST was run fault-free and with one planted fault.
