@@ -183,5 +183,5 @@ and cuts the paths that start at ``test_mode``, which is constant in every mode 
 the paths through the logic it selects. The ``scan_en`` net is buffered and its hold repaired as any high-fanout
 net. Its setup paths are cut in the flow only, because the flow times one SDC at the functional period while
 ``scan_en`` switches only in shift mode: at 8.695 ns its path into the reset bypass of every register (about 10 ns
-through the reset tree) failed by 2.8 ns and stopped hold repair. The hand-off views set the ports back to 0, and
-sign-off's mode SDCs hold them by case analysis as before.
+through the reset tree) failed by 2.8 ns and stopped hold repair. The Liberty views are written with the test
+ports at 0, the views' mode SDCs hold them as sign-off's mode SDCs do, by case analysis.
