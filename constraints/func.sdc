@@ -80,6 +80,10 @@ set_output_delay {*}$core_arrival -min 0.0 $outputs
 
 # TEST PINS ON CORE_CLK
 set inputs [get_ports {test_mode scan_en bist_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+if {$sdc_mode eq "shift"} {
+    # scan_en is asynchronous in shift mode and bounded in shift.sdc, so it takes no input delay here.
+    set inputs [get_ports {test_mode bist_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+}
 set outputs [get_ports {bist_done bist_fail scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set budget [expr {0.2 * $core_period}]
 set_input_delay {*}$core_arrival -max $budget $inputs

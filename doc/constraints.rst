@@ -24,7 +24,7 @@ Clocks and modes
      - 10.0 ns
      - 0.261 ns, 0.300 ns
    * - shift
-     - test_mode 1, scan_en 1
+     - test_mode 1 (scan_en bounded from its pin)
      - 50.0 ns
      - 50.0 ns
      - 1.5 ns on both
@@ -78,15 +78,19 @@ tree this is the ideal clock edge. Minimum delays are 0 on every port, so each p
      - 20% of the period
      - 20% of the period
 
-In shift mode every port has 20% of the 50 ns period (10 ns) in place of its interface budget. ``test_mode`` and
-``scan_en`` are held by case analysis in every mode, so their delays time nothing in these three modes, and sign-off
-does not time the scan enable tree.
+In shift mode every port has 20% of the 50 ns period (10 ns) in place of its interface budget, except
+``scan_en``. ``test_mode`` is held by case analysis in every mode, so its delays time nothing. ``scan_en`` is held
+at 0 in functional and BIST mode, and left free in shift mode.
 
-We tried to leave ``scan_en`` free in shift mode and time it against the shift clock with its 10 ns budget (run
-018). The pin enables chain 7 on ``cam_clk`` as well as the ``core_clk`` chains, and the two clocks are
-asynchronous in every mode, so the pin's paths to one clock's registers are crossings whichever clock its delay
-names. Sign-off requires every crossing to carry a bound of at most 8.0 ns (``set_max_delay -ignore_clock_latency``),
-and the 10 ns input delay counts in that bound. Three ways were run on the run 018 layout:
+The tester changes ``scan_en`` only while both clocks are stopped, at least one shift period (50 ns) after the last
+rising edge and before the next one (integration notes, Test). The pin therefore has no fixed phase to either shift
+clock. In shift mode it takes no input delay (``func.sdc`` leaves it out of the test pins there), and
+``shift.sdc`` bounds its path to every register at 8.0 ns with ``set_max_delay -ignore_clock_latency``, as for
+the reset pins, and cuts its hold. The bound covers the scan enable of every scan flop and clock gate, and the reset
+bypass, through which ``scan_en`` reaches every register's reset pin in test mode (``evr_reset_sync``). 8.0 ns is
+the specification's longest ``set_max_delay``, and it is far inside the 50 ns that the tester leaves.
+
+Before run 021 the path missed the bound. Run 018 timed three ways on its layout:
 
 .. list-table::
    :header-rows: 1
@@ -94,18 +98,29 @@ and the 10 ns input delay counts in that bound. Three ways were run on the run 0
 
    * - Constraint
      - Result
-   * - a delay against each clock (``-add_delay``), each cut to the other clock's registers by a false path
-     - sign-off's constrained check fails: 699 paths from ``core_clk`` to ``cam_clk`` and 6,430 back have no bound
+   * - a 10 ns delay against each clock (``-add_delay``), each cut to the other clock's registers by a false path
+     - sign-off's constrained check fails: 699 paths from ``core_clk`` to ``cam_clk`` and 6,430 back have no bound,
+       since the pin enables chain 7 on ``cam_clk`` as well as the ``core_clk`` chains, and the two clocks are
+       asynchronous
    * - the same, with the cut replaced by an 8.0 ns ``set_max_delay -ignore_clock_latency``
      - the bound fails by 9.45 ns at slow, since the 10 ns input delay counts
    * - no budget, an 8.0 ns pin-to-register bound as for the resets
      - fails by 0.14 ns at slow: 7.81 ns through the reset bypass into a queue register's RESET_B
 
-The constraints were therefore put back to hold ``scan_en`` at 1 in shift mode. The tree is still built and its hold
-repaired in the flow (see Flow SDC after the clock tree). Run 018 gives the slack of the free ``scan_en`` from our own
-timing of that layout with the first constraint: setup +30.10 ns and hold +1.25 ns at slow, setup +35.39 ns and hold
-+0.43 ns at fast. Timing it at sign-off needs shift mode with the two clocks related, as the tester drives them, which
-exposes the hold of the FIFO crossings between the two trees, and that has not been run.
+Runs 019 and 020 held ``scan_en`` at 1 in shift mode instead, so no mode timed the scan enable tree. The third way
+failed only because the flow cuts the pin's setup (see Flow SDC after the clock tree) and leaves sg13g2_buf_1 cells
+on its trees, with slews up to 1.13 ns at slow. Run 021 keeps the third way and sizes the buffers up in the ECO:
+a session with ``shift.sdc`` at slow lists every sg13g2_buf_1 and sg13g2_buf_2 on a path from the pin with less
+than 0.5 ns of slack, and the repair step replaces each with sg13g2_buf_4 (154 buffers in the first round, none in
+the second). The bound then passes at every corner: +0.397 ns at slow, into the scan enable of a queue's output
+register (sign-off full8, run 021).
+
+Relating the two clocks in shift mode, as a tester that drives both from one source would, was timed on the run 019
+layout with our own OpenSTA session and not taken: every crossing from ``cam_clk`` into ``core_clk`` then gets a
+hold check across the two trees, and 117 endpoints (the ingress pointer and handshake synchronizers) missed it by up
+to 0.50 ns at fast and 1.05 ns at slow, because the ``cam_clk`` tree is the shorter of the two. These are
+capture paths with ``scan_en`` low, which BIST mode times with the clocks asynchronous.
+
 ``bist_start`` is timed on ``core_clk`` and also passes a two-flop synchronizer inside the BIST sequencer, which
 costs nothing at the pin.
 
@@ -119,7 +134,7 @@ Exceptions
    * - Exception
      - Reason
      - Proof
-   * - case analysis on test_mode, scan_en, bist_start
+   * - case analysis on test_mode, scan_en (func and bist), bist_start
      - the chip ties the test pins in each mode, so paths of the other modes are left to those modes
      - each of the three modes times what its case analysis leaves out, and the ``[[inserted]]`` entry holds the
        same values for the equivalence check
@@ -128,6 +143,10 @@ Exceptions
        pins reach every register through the bypass)
      - the crossing check finds the raw reset only at the reset synchronizers in functional mode, and the bound
        holds the bypass within one period in the test modes
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` and ``set_false_path -hold`` from scan_en, shift mode only
+     - the tester changes the pin only while both clocks are stopped, a shift period from either edge
+     - the bound holds the scan enables and the reset bypass within 8.0 ns of the pin at every corner, and no clock
+       edge falls while the pin changes
    * - ``set_max_delay 8.0 -ignore_clock_latency`` and ``set_false_path -hold`` between core_clk and cam_clk, both ways
      - the clocks have no fixed phase and meet only in the two FIFOs
      - the crossing check proves the Gray pointers and the handshake states go into two-flop synchronizers and the
@@ -183,5 +202,6 @@ and cuts the paths that start at ``test_mode``, which is constant in every mode 
 the paths through the logic it selects. The ``scan_en`` net is buffered and its hold repaired as any high-fanout
 net. Its setup paths are cut in the flow only, because the flow times one SDC at the functional period while
 ``scan_en`` switches only in shift mode: at 8.695 ns its path into the reset bypass of every register (about 10 ns
-through the reset tree) failed by 2.8 ns and stopped hold repair. The Liberty views are written with the test
-ports at 0, the views' mode SDCs hold them as sign-off's mode SDCs do, by case analysis.
+through the reset tree) failed by 2.8 ns and stopped hold repair. The ECO then sizes up the small buffers on its
+paths against the shift-mode bound (Port budgets). The Liberty views are written with the test ports at 0, and the
+views' mode SDCs are sign-off's, written out by OpenSTA with their reference pins resolved.

@@ -47,8 +47,8 @@ Note the following for tools that read the views:
   platform has one set of nominal extraction rules.
 - The Liberty models were written with the test ports held at 0, so ``test_mode``, ``scan_en`` and
   ``bist_start`` have no arcs. ``st_data[31]`` is always 0 and has no arc either.
-- Every SDC file holds ``scan_en`` by case analysis, at 0 in ``evr_func.sdc`` and ``evr_bist.sdc`` and at 1
-  in ``evr_shift.sdc``, so no view times the scan enable tree (see Scan).
+- ``evr_func.sdc`` and ``evr_bist.sdc`` hold ``scan_en`` at 0 by case analysis. ``evr_shift.sdc`` leaves it
+  free with no input delay and bounds its path to every register at 8.0 ns (see Scan).
 - VDD and VSS are ``pg_pin`` groups with a voltage map, and the cell area is the outline, 3,884,590 um2.
 - The SDC files were read on the extracted layout with the tree built. Their port delays name one register
   clock pin near the clock's mean arrival as ``-reference_pin``, so they time the block alone, not the chip.
@@ -275,16 +275,12 @@ The shift procedure, as ``make check-scan`` runs it:
 
 Capture was not simulated.
 
-Shift mode holds ``scan_en`` at 1 by case analysis, as the other modes hold it at 0, so sign-off does not
-time the scan enable tree in any mode. The pin enables chain 7 on ``cam_clk`` as well as the ``core_clk``
-chains. We left it free in shift mode on the run 018 layout, with its 10 ns budget against each clock, and
-its paths into the other clock's registers failed sign-off's bound on clock crossings (see "Timing
-constraints", Port budgets).
-
-The tester must therefore change ``scan_en`` only while both clocks are stopped, at least one shift period
-(50 ns) after the last rising edge and before the next one. Our own timing of the free pin on the run 018
-layout, whose DEF is that of run 019, gave +30.10 ns of setup slack and +1.25 ns of hold slack at slow, so
-the tree settles well within that period.
+The tester must change ``scan_en`` only while both clocks are stopped, at least one shift period (50 ns)
+after the last rising edge and before the next one. The pin enables chain 7 on ``cam_clk`` as well as the
+``core_clk`` chains and, in test mode, holds the reset bypass open, so it has no fixed phase to either clock.
+Shift mode times it as an asynchronous pin: its path to every scan enable, clock gate and, through the reset
+bypass, every reset pin is bounded at 8.0 ns, and sign-off meets the bound at every corner with 0.397 ns to spare at
+slow (sign-off full8, run 021), well within the period that the tester leaves.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -24,7 +24,8 @@ EVR_ROUTE_INPUTS = $(EVR_BUILD)/.stamp-cts $(EVR_BACKEND_SETTINGS) $(EVR_SCRIPTS
 EVR_FINAL_INPUTS = $(EVR_BUILD)/.stamp-route $(EVR_BACKEND_SETTINGS) $(EVR_SCRIPTS)/post_final_report.tcl \
   $(EVR_SCRIPTS)/clock_report.tcl
 EVR_ECO_INPUTS = $(EVR_BUILD)/.stamp-final $(EVR_BACKEND_SETTINGS) $(EVR_ROOT)/mk/backend.mk $(EVR_SCRIPTS)/eco.tcl \
-  $(EVR_SCRIPTS)/clock_report.tcl $(EVR_SCRIPTS)/post_final_report.tcl
+  $(EVR_SCRIPTS)/clock_report.tcl $(EVR_SCRIPTS)/post_final_report.tcl \
+  $(EVR_ROOT)/constraints/func.sdc $(EVR_ROOT)/constraints/shift.sdc
 EVR_VIEWS_INPUTS = $(EVR_BUILD)/.stamp-eco $(EVR_BACKEND_SETTINGS) $(EVR_ROOT)/mk/backend.mk $(EVR_SCRIPTS)/views.tcl \
   $(EVR_ROOT)/constraints/func.sdc $(EVR_ROOT)/constraints/shift.sdc $(EVR_ROOT)/constraints/bist.sdc
 
@@ -52,8 +53,9 @@ EVR_BACKEND_MAKE = $(MAKE) --no-print-directory -f $(EVR_ROOT)/mk/backend.mk EVR
   EVR_BACKEND_CONFIG=$(EVR_BACKEND_CONFIG) EVR_BACKEND_CORES=$(EVR_BACKEND_CORES)
 # Sign-off read hold at fast 0.07 ns worse than the ECO's extraction on its first routed layout, so
 # the ECO repairs hold with a wider margin than the back end.
+# The scan_en paths are sized with 0.5 ns to spare against their 8.0 ns bound at slow.
 EVR_ECO_RUN = $(EVR_BACKEND_ORFS) run RUN_SCRIPT=$(EVR_SCRIPTS)/eco.tcl HOLD_SLACK_MARGIN=0.10 \
-  EVR_ECO_DRIVER=sg13g2_buf_8 \
+  EVR_ECO_DRIVER=sg13g2_buf_8 EVR_SCAN_EN_DRIVER=sg13g2_buf_4 EVR_SCAN_EN_MARGIN=0.5 \
   RESULTS_DIR=$(EVR_ECO) LOG_DIR=$(EVR_ECO)/logs REPORTS_DIR=$(EVR_ECO)/reports OBJECTS_DIR=$(EVR_ECO)/objects
 
 .PHONY: do-eco do-views
@@ -72,9 +74,11 @@ EVR_ROUND_2 = EVR_ECO_INPUT=$(EVR_ECO)/6_final.odb EVR_ECO_SDC=$(EVR_ECO)/6_1_fi
 do-eco:
 	@mkdir -p $(EVR_ECO)
 	$(EVR_ECO_RUN) $(EVR_ROUND_1) EVR_ECO_STEP=extract RUN_LOG_NAME_STEM=eco_extract_1
+	$(EVR_ECO_RUN) $(EVR_ROUND_1) EVR_ECO_STEP=scan_en CORNERS=slow RUN_LOG_NAME_STEM=eco_scan_en_1
 	$(EVR_ECO_RUN) $(EVR_ROUND_1) EVR_ECO_STEP=repair RUN_LOG_NAME_STEM=eco_repair_1
 	$(MAKE) --no-print-directory -C $(EVR_FLOW_HOME) $(EVR_ECO_VARS) do-6_report do-gds
 	$(EVR_ECO_RUN) $(EVR_ROUND_2) EVR_ECO_STEP=extract RUN_LOG_NAME_STEM=eco_extract_2
+	$(EVR_ECO_RUN) $(EVR_ROUND_2) EVR_ECO_STEP=scan_en CORNERS=slow RUN_LOG_NAME_STEM=eco_scan_en_2
 	$(EVR_ECO_RUN) $(EVR_ROUND_2) EVR_ECO_STEP=repair RUN_LOG_NAME_STEM=eco_repair_2
 	$(MAKE) --no-print-directory -C $(EVR_FLOW_HOME) $(EVR_ECO_VARS) do-6_report do-gds
 

@@ -3,16 +3,16 @@ evr,bench_cycles,15201
 evr,bench_event_rate_meps,100
 evr,bench_power_from_ns,10850
 evr,bench_power_to_ns,130840
-evr,cell_area_um2,708311
+evr,cell_area_um2,709498
 evr,core_area_um2,3.79792e+06
 evr,die_area_um2,3.88459e+06
-evr,excepted_endpoints,14634
-evr,exceptions,13
-evr,hold_slack_ns,0.099908
+evr,excepted_endpoints,28998
+evr,exceptions,14
+evr,hold_slack_ns,0.097662
 evr,max_delays_ns,8
 evr,period_ns,8.695
-evr,power_mw,132.992
-evr,setup_slack_ns,0.084134
+evr,power_mw,132.987
+evr,setup_slack_ns,0.132616
 evr,synth_cells,35572
-evr,timed_endpoints,44199
-evr,wire_length_um,2.8874e+06
+evr,timed_endpoints,49460
+evr,wire_length_um,2.88552e+06

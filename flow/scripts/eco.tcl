@@ -25,6 +25,44 @@ if { $::env(EVR_ECO_STEP) eq "extract" } {
   exit
 }
 
+if { $::env(EVR_ECO_STEP) eq "scan_en" } {
+  # SCAN ENABLE BUFFERS
+  # Shift mode bounds scan_en from its pin to every register (constraints/shift.sdc), into the scan
+  # enables and through the reset bypass into the reset pins. The back end cuts the pin's setup,
+  # so its trees keep the small buffers of the flow's repair. This session times the bound with the
+  # shift constraints at the corner that CORNERS holds and lists every buf_1 and buf_2 on a path
+  # from the pin with less than EVR_SCAN_EN_MARGIN of slack; the repair step sizes them up.
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(EVR_ECO_INPUT)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_spef $eco/eco_$::env(CORNERS).spef
+  set ::clock_tree_built 1
+  read_sdc $::env(EVR_ROOT)/constraints/shift.sdc
+  set margin $::env(EVR_SCAN_EN_MARGIN)
+  set ends [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $margin]
+  set worst [expr { [llength $ends] ? [format "%.3f ns" [expr { [[lindex $ends 0] slack] * 1e9 }]] : "none" }]
+  set buffers [dict create]
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if { [get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2} } {
+        dict set buffers [get_full_name $cell] 1
+      }
+    }
+  }
+  set names [lsort [dict keys $buffers]]
+  set handle [open $eco/scan_en_buffers.txt w]
+  puts $handle [join $names "\n"]
+  close $handle
+  puts "eco: scan_en bound at $::env(CORNERS): [llength $ends] registers below $margin ns of slack\
+    (worst $worst), [llength $names] buffers to size up"
+  exit
+}
+
 # ROUTED DATABASE
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(EVR_ECO_INPUT)
@@ -94,6 +132,22 @@ foreach line [split $violations "\n"] {
   }
 }
 puts "eco: [llength $sized] buffers sized up to $::env(EVR_ECO_DRIVER): $sized"
+
+# SCAN ENABLE BUFFERS
+# The small buffers on the paths from scan_en that the scan_en step listed.
+set handle [open $eco/scan_en_buffers.txt]
+set names [string trim [read $handle]]
+close $handle
+set resized 0
+foreach name $names {
+  set cell [get_cells -quiet $name]
+  if { [llength $cell] != 1 } {
+    utl::error FLW 940 "scan_en buffer $name is not in the design"
+  }
+  replace_cell $cell $::env(EVR_SCAN_EN_DRIVER)
+  incr resized
+}
+puts "eco: $resized scan_en buffers sized up to $::env(EVR_SCAN_EN_DRIVER)"
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold -skip_buffer_removal
