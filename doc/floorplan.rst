@@ -250,8 +250,8 @@ west_south        608    701        1.012 ns  2.109-2.203 ns
 
 Channels are numbered from the south edge strip (0) to the north edge strip (6); channel 3 is the lane channel.
 Tree nets above the leaves run on Metal4 to TopMetal1 with double width and spacing. Routed and extracted, the
-tree has 2.471 ns of insertion and 0.407 ns of skew at slow and 1.055 ns and 0.192 ns at fast, with all 46 macro
-clock pins counted (``make check-clock``, run 019). Run 017 gives the versions that led here and their figures at
+tree has 2.472 ns of insertion and 0.408 ns of skew at slow and 1.056 ns and 0.193 ns at fast, with all 46 macro
+clock pins counted (``make check-clock``, run 021; run 019 read 2.471, 0.407, 1.055 and 0.192 ns). Run 017 gives the versions that led here and their figures at
 the clock tree and global route stages, and run 018 how the figures moved from there to the routed layout.
 
 Scan

@@ -8,11 +8,11 @@ TopMetal2 taps of the chip. The block has two clocks, ``core_clk`` at 115 MHz an
 which are asynchronous to each other. Port behaviour is in "Interface of the event router" and is not
 repeated here.
 
-Every figure names the run that produced it. The figures come from the final layout of run 019, which
-sign-off run full7 judged. Figures marked "views 019" come from the hand-off views that ``make views`` wrote
-from that layout. Run 019 rebuilt the block from synthesis after the shift-mode constraints changed, and its
-final DEF is the same as that of run 018. Full7 ended with the verdict ``SIGNOFF PASS evr: 30 passed; not
-applicable: frozen, levels, faults, record``.
+Every figure names the run that produced it. The figures come from the final layout of run 021, which
+sign-off run full8 judged. Figures marked "views 021" come from the hand-off views that ``make views`` wrote
+from that layout. Run 021 is the ECO that sized up the buffers on the paths from ``scan_en``, so that shift
+mode times the pin. Full8 passed every check but the rebuilt check, which ran on the views of the layout
+before; with this layout's views committed, the rebuilt check passed on the same layout.
 
 Views
 -----
@@ -58,7 +58,7 @@ Outline and pins
 
 The die is 2406.72 x 1614.06 um and the core 2386.56 x 1591.38 um, with the long edges north and south (see
 "Floorplan and power grid", Outline). Every signal pin is a 0.20 x 0.72 um rectangle that touches its die
-edge. Positions are pin centres, measured from the south-west corner along the edge (views 019).
+edge. Positions are pin centres, measured from the south-west corner along the edge (views 021).
 
 ======  ======  ==============================================  ======================  ==========
 side    layer   pins, in order along the edge                   position (um)           pitch (um)
@@ -100,7 +100,7 @@ Taps
 Each rail enters at five TopMetal2 taps of the chip: at the quarter points of the north and south edges and
 at the die centre. Under each tap the block has a pair of TopMetal1 tap column straps, 28 um wide and 4 um
 apart, which run the full die height. The VDD strap lies west of the column centre and the VSS strap east
-of it. Sign-off's IR analysis feeds each rail at a 28 x 28 um square of its strap at each tap (full7).
+of it. Sign-off's IR analysis feeds each rail at a 28 x 28 um square of its strap at each tap (full8).
 
 ====  ======================  =====================================
 rail  strap x (um)            tap centres (um)
@@ -127,19 +127,19 @@ rate, full fan-out to all eight cores, every queue writing and draining), at the
 ============================================  ======================  =======================================
 figure                                        value                   run
 ============================================  ======================  =======================================
-power, total                                  133.0 mW                sign-off full7, run 019
-power of the SRAM macros                      75.2 mW                 sign-off full7, run 019
-power of the clock network                    20.5 mW                 sign-off full7, run 019
-current of a rail at 1.20 V                   110.8 mA                full7, from the total
-current of a rail at 1.25 times               138.5 mA                full7, from the total
-mean current of a tap at 1.25 times           27.7 mA                 full7, from the total over five taps
-largest tap strap current at 1.25 times       25.4 mA (VSS)           ``make check-current-density``, full7
-static drop at the workload, VDD and VSS      4.93 and 6.64 mV        ``make check-current-density``, full7
+power, total                                  133.0 mW                sign-off full8, run 021
+power of the SRAM macros                      75.2 mW                 sign-off full8, run 021
+power of the clock network                    20.4 mW                 sign-off full8, run 021
+current of a rail at 1.20 V                   110.8 mA                full8, from the total
+current of a rail at 1.25 times               138.5 mA                full8, from the total
+mean current of a tap at 1.25 times           27.7 mA                 full8, from the total over five taps
+largest tap strap current at 1.25 times       25.4 mA (VSS)           ``make check-current-density``, full8
+static drop at the workload, VDD and VSS      4.93 and 6.64 mV        ``make check-current-density``, full8
                                               (0.41 and 0.55%)
-static drop at 1.25 times, VDD and VSS        6.16 and 8.30 mV        ``make check-current-density``, full7
+static drop at 1.25 times, VDD and VSS        6.16 and 8.30 mV        ``make check-current-density``, full8
                                               (0.51 and 0.69%)
-worst current density at 1.25 times           63.4% of the DC limit   ``make check-current-density``, full7
-worst via current density at 1.25 times       10.0% of the DC limit   ``make check-current-density``, full7
+worst current density at 1.25 times           63.4% of the DC limit   ``make check-current-density``, full8
+worst via current density at 1.25 times       10.0% of the DC limit   ``make check-current-density``, full8
 ============================================  ======================  =======================================
 
 The specification's limit is 2% at 1.25 times the workload. The block takes 0.69% of it, so the chip's grid
@@ -158,20 +158,20 @@ and status receiver's flops) must arrive at the same time as this mean.
 clock       corner  mean arrival (ns)   Liberty clock tree      run
                                         path, min to max (ns)
 ==========  ======  ==================  ======================  ==================
-core_clk    slow    2.150               1.893 to 2.297          full7, views 019
-core_clk    typ     1.357               1.199 to 1.467          full7, views 019
-core_clk    fast    0.919               0.807 to 0.997          full7, views 019
-cam_clk     slow    0.804               0.602 to 0.793          full7, views 019
-cam_clk     typ     0.505               0.384 to 0.505          full7, views 019
-cam_clk     fast    0.342               0.262 to 0.343          full7, views 019
+core_clk    slow    2.151               1.894 to 2.298          full8, views 021
+core_clk    typ     1.357               1.200 to 1.468          full8, views 021
+core_clk    fast    0.919               0.808 to 0.998          full8, views 021
+cam_clk     slow    0.804               0.602 to 0.792          full8, views 021
+cam_clk     typ     0.505               0.384 to 0.504          full8, views 021
+cam_clk     fast    0.342               0.262 to 0.343          full8, views 021
 ==========  ======  ==================  ======================  ==================
 
 The mean arrival is taken over every register of the clock, and the Liberty column is the model's clock
-tree path averaged over its table, so the mean can lie outside that range (``cam_clk`` at slow). The
-registers on port paths lie within 0.122 ns of the mean (sign-off full7, port skew). The tree meets the
-specification's insertion and skew targets. ``make check-clock`` reads an insertion of 2.471 ns against
-3.0 ns and a skew of 0.407 ns against 0.6 ns at slow, macro clock pins included, and 1.055 ns and 0.192 ns
-at fast (full7, run 019). The clock pins of each SRAM bank arrive at least 0.116 ns before its row
+tree path averaged over its table, so the mean can lie outside that range (``cam_clk`` at slow and typical). The
+registers on port paths lie within 0.110 ns of the mean (sign-off full8, port skew). The tree meets the
+specification's insertion and skew targets. ``make check-clock`` reads an insertion of 2.472 ns against
+3.0 ns and a skew of 0.408 ns against 0.6 ns at slow, macro clock pins included, and 1.056 ns and 0.193 ns
+at fast (full8, run 021). The clock pins of each SRAM bank arrive at least 0.118 ns before its row
 registers at slow.
 
 Interface timing
@@ -182,7 +182,7 @@ status stream 3.5 ns, channels 4.8 ns out and 4.4 ns in, test pins 20% of the pe
 its setup arc when the chip launches it its budget after the mean arrival, and its hold arc when it
 changes right at the mean arrival. An output must reach a chip register, clocked at the mean arrival, its
 budget before the next edge, with 20 fF of load. Setup uncertainty (3%) and 50 ps of hold uncertainty are
-taken off. The table gives the worst port of each interface (views 019, with the mean arrivals of full7).
+taken off. The table gives the worst port of each interface (views 021, with the mean arrivals of full8).
 The late arc is the setup arc of an input or the clock to output of an output, and the early arc is the hold
 arc of an input or the faster clock to output of an output.
 
@@ -190,29 +190,29 @@ arc of an input or the faster clock to output of an output.
 interface       corner  late arc (ns)                   margin      early arc (ns)              margin
                                                         (ns)                                    (ns)
 ==============  ======  ==============================  ==========  ==========================  ==========
-camera link     slow    ``cam_valid`` setup 0.481       +3.915      ``cam_ready`` 1.438         +0.583
+camera link     slow    ``cam_valid`` setup 0.481       +3.915      ``cam_ready`` 1.437         +0.583
 camera link     typ     ``cam_data[31]`` setup 0.278    +4.417      ``cam_ready`` 0.886         +0.331
 camera link     fast    ``cam_valid`` setup 0.158       +4.700      ``cam_ready`` 0.591         +0.199
-status stream   slow    ``st_ready`` setup 1.809        +3.587      ``st_data[26]`` 1.264       +0.409
-status stream   typ     ``st_ready`` setup 1.104        +4.591      ``st_data[26]`` 0.792       +0.236
-status stream   fast    ``st_ready`` setup 0.668        +5.190      ``st_data[26]`` 0.536       +0.144
-channels out    slow    ``ch3_data[0]`` 3.700           +2.084      ``ch0_data[17]`` 2.497      +0.297
-channels out    typ     ``ch3_data[0]`` 2.278           +2.712      ``ch0_data[17]`` 1.576      +0.169
-channels out    fast    ``ch3_data[0]`` 1.471           +3.082      ``ch0_data[17]`` 1.067      +0.098
-channels in     slow    ``ch0_ready`` setup 1.460       +0.424      ``ch5_ack`` 1.333           +0.767
-channels in     typ     ``ch0_ready`` setup 0.811       +1.866      ``ch5_ack`` 0.872           +0.434
-channels in     fast    ``ch0_ready`` setup 0.425       +2.689      ``ch5_ack`` 0.621           +0.248
-test pins       slow    ``scan_in[4]`` setup -0.855     +5.400      ``scan_out[0]`` 2.614       +0.414
-test pins       typ     ``scan_in[4]`` setup -0.573     +5.911      ``scan_out[0]`` 1.643       +0.236
-test pins       fast    ``scan_in[4]`` setup -0.417     +6.193      ``scan_out[0]`` 1.105       +0.135
+status stream   slow    ``st_ready`` setup 1.806        +3.590      ``st_data[26]`` 1.263       +0.409
+status stream   typ     ``st_ready`` setup 1.103        +4.592      ``st_data[26]`` 0.791       +0.236
+status stream   fast    ``st_ready`` setup 0.667        +5.191      ``st_data[26]`` 0.536       +0.144
+channels out    slow    ``ch3_data[0]`` 3.697           +2.088      ``ch0_data[17]`` 2.498      +0.297
+channels out    typ     ``ch3_data[0]`` 2.276           +2.715      ``ch0_data[17]`` 1.576      +0.169
+channels out    fast    ``ch3_data[0]`` 1.470           +3.083      ``ch0_data[17]`` 1.067      +0.098
+channels in     slow    ``ch0_ready`` setup 1.464       +0.419      ``ch5_ack`` 1.333           +0.767
+channels in     typ     ``ch0_ready`` setup 0.813       +1.863      ``ch5_ack`` 0.873           +0.434
+channels in     fast    ``ch0_ready`` setup 0.427       +2.688      ``ch5_ack`` 0.621           +0.248
+test pins       slow    ``scan_in[4]`` setup -0.853     +5.397      ``scan_out[0]`` 2.614       +0.413
+test pins       typ     ``scan_in[4]`` setup -0.572     +5.910      ``scan_out[0]`` 1.643       +0.236
+test pins       fast    ``scan_in[4]`` setup -0.416     +6.192      ``scan_out[0]`` 1.105       +0.135
 ==============  ======  ==============================  ==========  ==========================  ==========
 
 These margins count from the mean arrival without on-chip variation. Sign-off launches the input from the
-late arrival of its reference register (2.257 ns, against the mean of 2.150 ns) with 5% derates on the
-path, and it found +0.206 ns of setup slack on ``ch0_ready`` at slow (full7, into the enable of a queue's
-clock gate), against +0.424 ns here. The chip must therefore keep ``chN_ready`` within its 4.4 ns budget
-with its own derates included. The model holds one clock to output arc per corner, so the output hold
-margins use the faster of the rising and falling arcs and are optimistic by the early derate.
+late arrival of its reference register with 5% derates on the path. Our OpenSTA session with sign-off's
+constraints and parasitics of full8 found +0.20 ns of setup slack on ``ch0_ready`` at slow (run 021, into the
+enable of a queue's prefetch clock gate), against +0.419 ns here. The chip must therefore keep ``chN_ready``
+within its 4.4 ns budget with its own derates included. The model holds one clock to output arc per corner, so
+the output hold margins use the faster of the rising and falling arcs and are optimistic by the early derate.
 
 Resets
 ------
@@ -254,7 +254,7 @@ Scan
 ~~~~
 
 There are eight chains. Chains 0 to 6 are on ``core_clk`` and chain 7 on ``cam_clk``, so no chain mixes
-clocks. ``make check-scan`` shifted a marker through every chain of the final layout's netlist (run 019).
+clocks. ``make check-scan`` shifted a marker through every chain of the final layout's netlist (run 021).
 
 ==========  ==========  ======================================  ==========
 chain       clock       ports                                   flops
@@ -297,7 +297,7 @@ All 14 SRAMs are tested at once at ``core_clk`` through their BIST ports with Ma
    core reset.
 5. The tables are undefined after the run, and routing is disabled, so the host configures the block again.
 
-``make check-bist`` ran this on the final netlist of run 019: all macros passed in 5,139 cycles, and a stuck
+``make check-bist`` ran this on the final netlist of run 021: all macros passed in 5,139 cycles, and a stuck
 output bit planted in bank 2 set ``bist_fail``.
 
 Estimates and what was not run
@@ -315,8 +315,7 @@ The following figures rest on the SRAMs' abstract or typical-only models and are
 
 What was not run:
 
-- The DRC check of sign-off full7 left density out.
-- Sign-off did not time the scan enable tree in any mode (see Scan).
+- The DRC check of sign-off full8 left density out.
 - No chip-level timing was run with these views. The interface margins above come from the Liberty and the
   mean arrivals alone.
 - Scan capture, at-speed test and ATPG were not run. BIST was run fault-free and with one planted fault.

@@ -348,7 +348,7 @@ Clocks, resets and modes
      - core 8.695 ns, cam 10.0 ns
    * - ``shift``
      - scan shift
-     - ``test_mode`` 1, ``scan_en`` 1
+     - ``test_mode`` 1; ``scan_en`` asynchronous, bounded at 8.0 ns from the pin
      - both 50.0 ns (20 MHz)
    * - ``bist``
      - memory BIST at speed
