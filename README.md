@@ -16,41 +16,39 @@ four fan-out banks, eight core queues) and about 35,000 standard cells.
 ## Targets and measured results
 
 Figures are from the runs named in `runs/`. The whole `signoff run` on the final layout gives **SIGNOFF
-PASS** (full7, run 019: 30 checks pass, timing met in every mode and corner, DRC 0, LVS clean), and every
+PASS** (full9, run 022: 30 checks pass, timing met in every mode and corner, DRC 0, LVS clean), and every
 own script passes on the same layout: scan, netlist BIST, four-state reset, reset handshake, latency, clock,
-current density, views, crossings and floorplan. The layout was rebuilt by `make` from the committed files,
-every stage from synthesis on. The clean-checkout `make signoff` of this commit is still to run; the one of
-commit df0a98e reproduced every sign-off figure of run 018, whose layout is the same (run 019). One item
-stays open in `signoff/pending` (scan_en_shift, see Open).
+current density, views, crossings and floorplan. Run 022 is the clean-checkout `make signoff` of the release
+commit: every stage rebuilt from the committed files, from synthesis on. Nothing is pending (see Release 1.0).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func and bist, slow corner, extracted | 8.695 ns (115 MHz), no negative slack | +0.084 ns WNS, 0 TNS | sign-off full7, run 019 |
-| setup, shift, slow corner | no negative slack | +0.510 ns | sign-off full7, run 019 |
-| setup, typical and fast corners | no negative slack | func and bist +1.725 / +2.592 ns, shift +3.394 / +4.996 ns | sign-off full7, run 019 |
-| hold, every mode | no negative slack | +0.239 ns slow, +0.153 ns typical, +0.100 ns fast | sign-off full7, run 019 |
-| camera clock | 10.0 ns (100 MHz), asynchronous | met; crossings bounded at 8.0 ns, crossings check passes | sign-off full7, run 019 |
-| port budgets | camera 4.5 ns, status 3.5 ns, channels 4.8 / 4.4 ns, test 20% | in the SDC; sdc, constrained, exceptions and clocks pass; port skew 0.122 ns | sign-off full7, run 019 |
-| clock insertion and skew, macro pins counted | at most 3.0 ns, within 0.6 ns | 2.471 ns and 0.407 ns at slow, 1.055 and 0.192 ns at fast | `make check-clock`, full7, run 019 |
-| clock pin slew at typical | at most 150 ps | 47.7 ps | sign-off full7, run 019 |
-| throughput | at least 100 M events/s | 100.000 (`FIGURE event_rate_meps`) | `make bench`, test=workload; sign-off full7 |
-| latency, ingress register to queue write | at most 8 cycles | 8 (ordinary events and the event that opens a timestep) | `make check-latency` on run 019 |
-| outline | 1.5:1 at 53% starting utilization | core 2386.56 x 1591.38 um (1.500:1), die goal met, 55% placed, 57.0% routed | run 013, sign-off full7 |
-| static IR drop per rail | 1.6% (19.2 mV) at the workload's power | 0.554% (6.64 mV) at 133.0 mW | sign-off full7, run 019 |
-| static IR drop at 1.25 times the workload | 2% | 0.69% (8.30 mV, VSS) | `make check-current-density`, full7 |
-| current density at 1.25 times the workload | under 70% of the DC limit | 63.4% worst (a cell's Metal1 pin), vias 10.0% | `make check-current-density`, full7 |
-| DRC and LVS | no marker | DRC 0, LVS clean (macros are the kit's black boxes) | sign-off full7, run 019 |
-| routing, antennas | no violation | 0 router violations, routing and antenna checks pass | sign-off full7, run 019 |
-| slew, capacitance, fanout | Liberty and SDC limits | all met | sign-off full7, run 019 |
-| scan | 8 chains shift through the final netlist | 8 of 8 chains, 5,145 of 5,145 flops | `make check-scan` on the run 019 layout |
-| BIST | all 14 macros pass on the final netlist, a planted fault caught | pass in 5,139 cycles, stuck bit caught | `make check-bist` on the run 019 layout |
-| four-state reset | no control output unknown after reset | 0 unknown samples | `make check-reset-x` |
-| reset handshake | no transfer or early clear when the two-bit reset step is seen as 00 or 11 | pass, 648 of 972 steps glitched | `make check-reset-handshake` |
-| crossings | one-bit steps of Gray pointers and handshake states | 11 of 11 bench runs with the checker pass | `make check-crossing` |
-| hand-off views | LEF and Liberty of the final layout, committed and rebuilt | rebuilt check passes, `make check-views` passes | sign-off full7, run 019 |
-| cells | about 31,000 planned | 35,572 synthesized, 27,587 logic cells, 5,145 registers | sign-off full7 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% (sign-off draw) | sign-off full7 |
-| coverage | 90% lines and branches | 100% lines and branches with three reasoned exclusions | sign-off full7 |
+| setup, func and bist, slow corner, extracted | 8.695 ns (115 MHz), no negative slack | +0.133 ns WNS, 0 TNS | sign-off full9, run 022 |
+| setup, shift, slow corner | no negative slack, `scan_en` within 8.0 ns of every register | +0.397 ns (the `scan_en` bound) | sign-off full9, run 022 |
+| setup, typical and fast corners | no negative slack | func and bist +1.722 / +2.590 ns, shift +3.398 / +4.998 ns | sign-off full9, run 022 |
+| hold, every mode | no negative slack | +0.245 ns slow, +0.156 ns typical, +0.098 ns fast | sign-off full9, run 022 |
+| camera clock | 10.0 ns (100 MHz), asynchronous | met; crossings bounded at 8.0 ns, crossings check passes | sign-off full9, run 022 |
+| port budgets | camera 4.5 ns, status 3.5 ns, channels 4.8 / 4.4 ns, test 20% | in the SDC; sdc, constrained, exceptions and clocks pass; port skew 0.110 ns | sign-off full9, run 022 |
+| clock insertion and skew, macro pins counted | at most 3.0 ns, within 0.6 ns | 2.472 ns and 0.408 ns at slow, 1.056 and 0.193 ns at fast | `make check-clock`, full9, run 022 |
+| clock pin slew at typical | at most 150 ps | 47.9 ps | sign-off full9, run 022 |
+| throughput | at least 100 M events/s | 100.000 (`FIGURE event_rate_meps`) | `make bench`, test=workload; sign-off full9 |
+| latency, ingress register to queue write | at most 8 cycles | 8 (ordinary events and the event that opens a timestep) | `make check-latency`, run 022 |
+| outline | 1.5:1 at 53% starting utilization | core 2386.56 x 1591.38 um (1.500:1), die goal met, 55% placed, 57.0% routed | run 013, sign-off full9 |
+| static IR drop per rail | 1.6% (19.2 mV) at the workload's power | 0.554% (6.64 mV) at 133.0 mW | sign-off full9, run 022 |
+| static IR drop at 1.25 times the workload | 2% | 0.69% (8.30 mV, VSS) | `make check-current-density`, full9, run 022 |
+| current density at 1.25 times the workload | under 70% of the DC limit | 63.4% worst (a cell's Metal1 pin), vias 10.0% | `make check-current-density`, full9, run 022 |
+| DRC and LVS | no marker | DRC 0, LVS clean (macros are the kit's black boxes) | sign-off full9, run 022 |
+| routing, antennas | no violation | 0 router violations, routing and antenna checks pass | sign-off full9, run 022 |
+| slew, capacitance, fanout | Liberty and SDC limits | all met | sign-off full9, run 022 |
+| scan | 8 chains shift through the final netlist | 8 of 8 chains, 5,145 of 5,145 flops | `make check-scan`, run 022 |
+| BIST | all 14 macros pass on the final netlist, a planted fault caught | pass in 5,139 cycles, stuck bit caught | `make check-bist`, run 022 |
+| four-state reset | no control output unknown after reset | 0 unknown samples | `make check-reset-x`, run 022 |
+| reset handshake | no transfer or early clear when the two-bit reset step is seen as 00 or 11 | pass, 648 of 972 steps glitched | `make check-reset-handshake`, run 022 |
+| crossings | one-bit steps of Gray pointers and handshake states | 11 of 11 bench runs with the checker pass | `make check-crossing`, run 022 |
+| hand-off views | LEF and Liberty of the final layout, committed and rebuilt | rebuilt check passes, `make check-views` passes | sign-off full9 and `make check-views`, run 022 |
+| cells | about 31,000 planned | 35,572 synthesized, 27,587 logic cells, 5,145 registers | sign-off full9 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% (sign-off draw) | sign-off full9 |
+| coverage | 90% lines and branches | 100% lines and branches with three reasoned exclusions | sign-off full9 |
 
 ![Clock nets of the final layout over the macro outlines](runs/evr_clock_run018.png)
 
@@ -65,22 +63,51 @@ scan, latency, four-state reset, reset handshake, netlist BIST, clock, current d
 
 Open:
 
-- Sign-off does not time the scan enable tree: shift mode holds `scan_en` at 1, as in run 016. Left free
-  with its 10 ns budget against each clock it reaches (run 018), it broke sign-off's rule that every crossing
-  carry a bound of at most 8.0 ns, whichever of three ways it was written; our own timing of that layout gave
-  +30.10 ns setup and +1.25 ns hold at slow (`signoff/pending`, scan_en_shift). Shift mode with the two
-  clocks related, as the tester drives them, is the next step.
 - The Liberty views count port delays from the mean clock arrival with no chip-side derating, so their
-  margins are optimistic against sign-off's (`ch0_ready`: +0.424 ns in the Liberty, +0.206 ns at sign-off);
+  margins are optimistic against sign-off's (`ch0_ready` at slow: +0.419 ns in the Liberty, +0.20 ns in our
+  OpenSTA session with sign-off's constraints and parasitics, run 021);
   output hold uses one clock-to-output arc a corner. The LEF offers the whole TopMetal1 mesh as supply pins,
   while the drop figures assume the ten tap squares (integration notes).
 - The reset side of a FIFO handshake asserts its clear while the other side may already be released, with
   its own pointer at zero, so nothing moves (`make check-reset-handshake` counts 716 such clears); the FIFO's
   comment that the other side is halted then is not exact. Two balancer signals (`cancel1`, `fill_cancel0`)
   look unreachable from reading the code; no test shows it either way.
+- The ECO's `scan_en` step judges the bound on its own extraction, which put every scan enable path above
+  its 0.5 ns margin, while sign-off reads +0.397 ns on one (run 021): the margin is an estimate.
+  `flow/scripts/post_cts.tcl` still adds the leaf groups to its chain list, which no later step reads.
 - The design is flat, so no flat-timing script across levels applies.
-- Release 1.0 is not made yet: the clean-checkout `make signoff` and `signoff run --release` are still to run
-  on the final commit.
+
+## Release 1.0
+
+Release 1.0 is commit f9b16a7. A clean checkout of it ran `make signoff` once (run 022): every stage from
+synthesis to the ECO and the hand-off views was rebuilt from the committed files, the whole `signoff run`
+judged the result (sign-off run full9), and every own check ran on it. `signoff run signoff/evr.toml
+--release` then ran on that layout: **SIGNOFF PASS evr: 30 passed** (not applicable: lock, which has nothing
+to compare in a clone outside the project's folder, frozen, levels, faults). Later commits add only the records of these runs and
+the documents.
+
+Signed off: every check of `signoff run`, in the three modes `func`, `shift` and `bist` at slow, typical and
+fast with extracted parasitics: timing with the port budgets, clocks, electrical limits, crossings,
+equivalence, gate-level simulation, mutants and coverage of the bench, DRC with the kit's deck, LVS, antennas,
+routing, power, static IR drop, and the rebuilt check of the committed views.
+
+Not signed off, and why:
+
+- DRC leaves out density (sign-off's note), and DRC and LVS take the 14 SRAMs as the kit's black boxes. The
+  release run leaves out the kit's extra DRC rules, as the tool does for a release of over 10,000 cells;
+  full9, on the same GDS, ran them with no marker.
+- Power is at the typical corner from a zero-delay activity, so glitch power is left out; the SRAMs' power
+  comes from their Liberty tables.
+- The Liberty views are models of the block alone, without the chip's derates (see Open), and no flat
+  timing of the chip was run.
+- Pending rows: none. `signoff/pending` was removed in run 021, when shift mode began to time `scan_en`
+  with an 8.0 ns bound from the pin (+0.397 ns at slow).
+
+Hand-off views: `make views` builds them from the final layout into `build/evr/views`: the GDS, the LEF
+abstract, a Liberty model at slow, typical and fast (each written in a session with only its corner loaded),
+the netlist, SPEF at each corner and the SDC of each mode. `views/` holds the committed LEF and Liberty
+files, which sign-off's rebuilt check compares with the built ones; `make check-views` reads them against the
+floorplan and the port budgets, and `doc/integration.rst` is the note for the chip team.
 
 ## RTL freeze
 
@@ -102,7 +129,7 @@ the floorplan and the port budgets, and `make views-commit` copies the LEF and t
 Other targets: `make bench` (testbench on the RTL), `make place` (synthesis to placement in `build/evr`),
 `make early` (constraint checks on the placed database), `make model` (the protocol models, outside CI),
 and `make signoff`, which builds the layout from the committed files through the ECO and the hand-off
-views (about an hour and three quarters on 6 to 8 threads), runs `signoff run` on it and then every own check.
+views (about two hours on 6 to 8 threads, run 022), runs `signoff run` on it and then every own check.
 A stage runs again only when the content of its inputs changes.
 
 Tools the project needs: the `signoff` command, which is the project's sign-off and the only judge of it
