@@ -8,13 +8,13 @@ TopMetal2 taps of the chip. The block has two clocks, ``core_clk`` at 115 MHz an
 which are asynchronous to each other. Port behaviour is in "Interface of the event router" and is not
 repeated here.
 
-Every figure names the run that produced it. The figures come from the final layout of run 021, which
-sign-off run full8 judged. Figures marked "views 021" come from the hand-off views that ``make views`` wrote
-from that layout. Run 021 is the ECO that sized up the buffers on the paths from ``scan_en``, so that shift
-mode times the pin. Full8 passed every check but the rebuilt check, which ran on the views of the layout
-before; with this layout's views committed, the rebuilt check passed on the same layout. Release 1.0 (run 022) rebuilt the block
-from a clean checkout of the release commit: its layout database, DEF and views equal run 021's, and its
-sign-off run full9 (SIGNOFF PASS) and the release run gave the same figures.
+Every figure names the run that produced it. The figures come from the final layout of run 021, which sign-off
+run full8 judged. Figures marked "views 021" come from the hand-off views that ``make views`` wrote from that
+layout. Run 021 is the ECO that sized up the buffers on the paths from ``scan_en``, so that shift mode times
+the pin. Full8 passed every check but the rebuilt check, which ran on the views of the layout before; with
+this layout's views committed, the rebuilt check passed on the same layout. Release 1.0 (run 022) rebuilt the
+block from a clean checkout of the release commit: its layout database, DEF and views equal run 021's, and its
+sign-off run full9 (SIGNOFF PASS) and the release run gave the same figures, the RTL simulation time aside.
 
 Views
 -----
