@@ -27,6 +27,7 @@ EVR_ECO_INPUTS = $(EVR_BUILD)/.stamp-final $(EVR_BACKEND_SETTINGS) $(EVR_ROOT)/m
   $(EVR_SCRIPTS)/clock_report.tcl $(EVR_SCRIPTS)/post_final_report.tcl \
   $(EVR_ROOT)/constraints/func.sdc $(EVR_ROOT)/constraints/shift.sdc
 EVR_VIEWS_INPUTS = $(EVR_BUILD)/.stamp-eco $(EVR_BACKEND_SETTINGS) $(EVR_ROOT)/mk/backend.mk $(EVR_SCRIPTS)/views.tcl \
+  $(EVR_ROOT)/scripts/port_timing.tcl $(EVR_BUILD)/power_sources.toml \
   $(EVR_ROOT)/constraints/func.sdc $(EVR_ROOT)/constraints/shift.sdc $(EVR_ROOT)/constraints/bist.sdc
 
 .PHONY: cts route final eco views
@@ -84,9 +85,12 @@ do-eco:
 
 # HAND-OFF VIEWS
 # The views are of the final layout, the ECO's copy. Each Liberty view comes from a session with
-# only its own corner loaded.
+# only its own corner loaded, and its arcs are then measured again with the derates in a second one.
+# A supply pin of 8 um takes a 4 x 4 TopVia2 array, 160 mA at 10 mA a cut, which is more than a
+# whole rail draws at 1.25 times the design power.
 EVR_VIEW_RUN = $(EVR_BACKEND_ORFS) run RUN_SCRIPT=$(EVR_SCRIPTS)/views.tcl RESULTS_DIR=$(EVR_ECO) \
-  EVR_VIEWS=$(EVR_VIEWS) EVR_VIEW_DB=$(EVR_ECO)/6_final.odb EVR_VIEW_SDC=$(EVR_ECO)/6_1_fill.sdc
+  EVR_VIEWS=$(EVR_VIEWS) EVR_VIEW_DB=$(EVR_ECO)/6_final.odb EVR_VIEW_SDC=$(EVR_ECO)/6_1_fill.sdc \
+  EVR_TAPS=$(EVR_BUILD)/power_sources.toml EVR_TAP_PIN_SIZE=8.0
 
 views: eco
 	$(EVR_STAGE) $(EVR_BUILD)/.stamp-views $(EVR_VIEWS)/evr_fast.lib \
@@ -104,6 +108,9 @@ do-views:
 	$(EVR_VIEW_RUN) EVR_VIEW=model CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(EVR_VIEW_RUN) EVR_VIEW=model CORNERS=typ RUN_LOG_NAME_STEM=views_typ
 	$(EVR_VIEW_RUN) EVR_VIEW=model CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(EVR_VIEW_RUN) EVR_VIEW=arcs CORNERS=slow RUN_LOG_NAME_STEM=views_arcs_slow
+	$(EVR_VIEW_RUN) EVR_VIEW=arcs CORNERS=typ RUN_LOG_NAME_STEM=views_arcs_typ
+	$(EVR_VIEW_RUN) EVR_VIEW=arcs CORNERS=fast RUN_LOG_NAME_STEM=views_arcs_fast
 
 # LAYOUT PICTURE
 .PHONY: layout-image

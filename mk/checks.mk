@@ -79,7 +79,7 @@ check-current-density-fault:
 	$(call expect_rejection,$(CHECK_CURRENT_DENSITY),check-current-density,^FAIL current_density (VDD|VSS) Via4 at [0-9.]+% of its DC limit)
 
 # HAND-OFF VIEWS
-# Port budgets count from the mean clock arrivals of a sign-off run, which must have judged the layout
+# The views' margins are compared with the slacks of a sign-off run, which must have judged the layout
 # that the views were written from.
 CHECK_VIEWS_DIR ?= $(CHECKS_ROOT)/build/evr/views
 CHECK_VIEWS = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_views.py $(CHECK_VIEWS_DIR) \
@@ -92,6 +92,8 @@ check-views:
 
 check-views-fault:
 	$(call expect_rejection,$(CHECK_VIEWS),check-views,^FAIL lef pin cam_valid on TopMetal2)
+	$(call expect_rejection,$(CHECK_VIEWS) --fault-kind supply,check-views-supply,^FAIL lef supply pin VDD has 6 landings)
+	$(call expect_rejection,$(CHECK_VIEWS) --fault-kind arc,check-views-arc,^FAIL compare slow: ch0_ready setup .* optimistic)
 
 # CROSSINGS
 # Sign-off rejects a bind in the bench, so the crossing checks of tb/evr_crossing_checks.sv run in

@@ -1,7 +1,7 @@
 VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 VIEWS_BUILT ?= $(VIEWS_ROOT)/build/evr/views
 VIEWS_COMMITTED = $(VIEWS_ROOT)/views
-VIEWS_KEPT = evr.lef evr_slow.lib evr_typ.lib evr_fast.lib
+VIEWS_KEPT = evr.lef evr_slow.lib evr_typ.lib evr_fast.lib evr_slow_early.lib evr_typ_early.lib evr_fast_early.lib
 
 .PHONY: views-commit
 

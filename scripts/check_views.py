@@ -38,6 +38,20 @@ LOAD_PF = 0.020
 HOLD_UNCERTAINTY = 0.05
 TOLERANCE = 0.005
 FAULT_PIN = "cam_valid"
+FAULT_ARC = ("slow", "ch0_ready", 0.1)
+FAULT_SUPPLY = ("VDD", 691.96, 807.03)
+# The chip clocks its interface registers at the block's mean register latency, and derates that clock
+# path by the constraints' 5%, as sign-off derates the path to its reference register.
+CHIP_DERATE = 0.05
+# Liberty margins may exceed sign-off's slack by this much at most.
+SLACK_TOLERANCE = 0.010
+SESSION_TIMEOUT = 1800
+# Every tap must carry a whole rail at 1.25 times the design power (150 mW at 1.2 V), through TopVia2
+# cuts of 0.9 um at 1.06 um spacing, enclosed by 0.5 um, and 10 mA each.
+TAP_CURRENT = 1.25 * 125.0
+CUT_CURRENT = 10.0
+CUT_WIDTH, CUT_SPACING, CUT_ENCLOSURE = 0.9, 1.06, 0.5
+RESET_NOTE = "bounded pin to register by sign-off (8.0 ns, clock latency ignored), which a check arc cannot carry"
 
 failures = []
 
@@ -292,9 +306,12 @@ def check_lef(path, ports, die):
                 positions, EAST_PITCH, TRACK_PITCH["Metal3"], core_y0 + 4 * stripe, EAST_PITCH)
 
     # SUPPLY PINS
+    # Each rail's pin is its five tap landings on TopMetal1, one square on each, large enough for the
+    # TopVia2 cuts of a whole rail's current.
     offset = die["tap_offset"]
     taps = [(width / 4, 5.0), (width / 4, height - 5.0), (3 * width / 4, 5.0), (3 * width / 4, height - 5.0),
             (width / 2, height / 2)]
+    needed = math.ceil(TAP_CURRENT / CUT_CURRENT)
     supplies = {"VDD": ("power", -offset), "VSS": ("ground", offset)}
     for net, (use, shift) in supplies.items():
         pin = lef["pins"].get(net)
@@ -303,18 +320,28 @@ def check_lef(path, ports, die):
             continue
         if pin["use"] != use:
             fail(f"lef supply pin {net} has USE {pin['use']}, not {use}")
-        other = lef["pins"].get("VSS" if net == "VDD" else "VDD", {"shapes": []})
-        for tap_x, tap_y in taps:
-            x, y = round(tap_x + shift, 3), round(tap_y, 3)
-            landing = [rect for layer, rect in pin["shapes"] if layer == SUPPLY_LAYER and covers(rect, x, y)
-                       and rect[2] - rect[0] >= die["tap_width"] - TOLERANCE]
-            if not landing:
-                fail(f"lef supply pin {net} has no {SUPPLY_LAYER} tap strap under the tap at ({x}, {y})")
-            if any(layer == SUPPLY_LAYER and covers(rect, x, y) for layer, rect in other["shapes"]):
-                fail(f"lef tap of {net} at ({x}, {y}) lies on the other rail")
         layers = sorted({layer for layer, _ in pin["shapes"]})
         if layers != [SUPPLY_LAYER]:
             fail(f"lef supply pin {net} on {', '.join(layers)}, not on {SUPPLY_LAYER} alone")
+        if len(pin["shapes"]) != len(taps):
+            fail(f"lef supply pin {net} has {len(pin['shapes'])} landings, not the {len(taps)} taps")
+        wanted = [(round(tap_x + shift, 3), round(tap_y, 3)) for tap_x, tap_y in taps]
+        for x, y in wanted:
+            landing = [rect for layer, rect in pin["shapes"] if layer == SUPPLY_LAYER and
+                       abs(centre(rect)[0] - x) <= TOLERANCE and abs(centre(rect)[1] - y) <= TOLERANCE]
+            if len(landing) != 1:
+                fail(f"lef supply pin {net} has {len(landing)} landings centred on the tap at ({x}, {y}), not one")
+                continue
+            rect = landing[0]
+            across = [int((side - 2 * CUT_ENCLOSURE + CUT_SPACING) // (CUT_WIDTH + CUT_SPACING))
+                      for side in (rect[2] - rect[0], rect[3] - rect[1])]
+            if across[0] * across[1] < needed:
+                fail(f"lef supply pin {net} at ({x}, {y}) holds {across[0]} x {across[1]} TopVia2 cuts, "
+                     f"fewer than the {needed} for {TAP_CURRENT:.0f} mA")
+        for layer, rect in pin["shapes"]:
+            x, y = centre(rect)
+            if not any(abs(x - tap_x) <= TOLERANCE and abs(y - tap_y) <= TOLERANCE for tap_x, tap_y in wanted):
+                fail(f"lef supply pin {net} has a landing at ({x:.3f}, {y:.3f}) on {layer}, which is no tap")
 
     # OBSTRUCTIONS AND THE CHIP'S LAYER
     for layer in OBSTRUCTED:
@@ -444,9 +471,17 @@ def liberty_pins(cell):
     return pins
 
 
-def check_liberty(path, corner, ports, arrivals, die, constant):
+def check_liberty(path, corner, side, ports, die, constant):
     library = parse_liberty(path)
-    label = f"lib {corner}"
+    label = f"lib {corner} {side}"
+    wanted = f"evr_{corner}" if side == "late" else f"evr_{corner}_early"
+    if library.args != [wanted]:
+        fail(f"{label}: library {' '.join(library.args)}, not {wanted}")
+    means = dict((clock, float(value)) for clock, value in
+                 re.findall(r"(core_clk|cam_clk) ([0-9.]+) ns", library.attributes.get("comment", "")))
+    if not library.attributes.get("comment", "").startswith(f"{side} arcs") or set(means) != {"core_clk", "cam_clk"}:
+        fail(f"{label}: the comment does not give the {side} arcs and the mean register latency of both clocks")
+        return {}, {}
     _, voltage, temperature = CORNERS[corner]
     if abs(float(library.attributes.get("nom_voltage", "nan")) - voltage) > 1e-6 or \
             abs(float(library.attributes.get("nom_temperature", "nan")) - temperature) > 1e-6:
@@ -455,7 +490,7 @@ def check_liberty(path, corner, ports, arrivals, die, constant):
     cells = [cell for cell in library.find("cell") if cell.args == ["evr"]]
     if len(cells) != 1:
         fail(f"{label}: no cell evr")
-        return {}
+        return {}, means
     pins = liberty_pins(cells[0])
     area = float(cells[0].attributes.get("area", "0"))
     if abs(area - die["width"] * die["height"]) > 0.01:
@@ -489,20 +524,17 @@ def check_liberty(path, corner, ports, arrivals, die, constant):
         else:
             insertion[clock] = (paths["min_clock_tree_path"], paths["max_clock_tree_path"])
 
-    # ARCS AND BUDGETS
-    # An input must meet setup when the chip launches it its budget after the mean arrival, and hold
-    # when it changes right at the mean arrival. An output must reach the chip's register, clocked at
-    # the mean arrival, its budget before the next edge. The output hold figure uses the faster of
-    # the rising and falling clock to output, since the model holds no early arc.
-    figures = {}
+    # ARCS
+    # The worse of the rising and falling data for each check; clock to output at the constraints' load
+    arcs = {}
     for name in sorted(set(ports) & set(pins)):
         base = base_name(name)
         if base in ("core_clk", "cam_clk"):
             continue
         timings = pins[name].find("timing")
-        arcs = {}
+        found = {}
         for timing in timings:
-            arcs.setdefault(timing.attributes.get("timing_type"), []).append(timing)
+            found.setdefault(timing.attributes.get("timing_type"), []).append(timing)
         clock = port_clock(name)
         related = {timing.attributes.get("related_pin") for timing in timings}
         if base in HELD_PORTS or name in constant:
@@ -513,39 +545,55 @@ def check_liberty(path, corner, ports, arrivals, die, constant):
             fail(f"{label}: {name} has arcs to {', '.join(sorted(map(str, related))) or 'no clock'}, not to {clock}")
             continue
         if base in RESET_PORTS:
-            if "setup_rising" not in arcs:
+            if "setup_rising" not in found:
                 fail(f"{label}: {name} has no arc to {clock}")
             continue
-        mean = arrivals[clock, corner]
-        room = MODES["func"]["periods"][clock] - setup_uncertainty(clock) - port_budget(name, ports[name])
         if ports[name] == "input":
-            if "setup_rising" not in arcs or "hold_rising" not in arcs:
+            if "setup_rising" not in found or "hold_rising" not in found:
                 fail(f"{label}: {name} lacks a setup or hold arc to {clock}")
                 continue
-            late = max(constraint(timing) for timing in arcs["setup_rising"])
-            early = max(constraint(timing) for timing in arcs["hold_rising"])
-            margin = room - mean - late
-            hold_margin = mean - HOLD_UNCERTAINTY - early
+            arcs[name] = (max(constraint(timing) for timing in found["setup_rising"]),
+                          max(constraint(timing) for timing in found["hold_rising"]))
         else:
-            if "rising_edge" not in arcs:
+            if "rising_edge" not in found:
                 fail(f"{label}: {name} has no clock to output arc from {clock}")
                 continue
-            delays = [at_load(group, LOAD_PF) for timing in arcs["rising_edge"]
+            delays = [at_load(group, LOAD_PF) for timing in found["rising_edge"]
                       for table in ("cell_rise", "cell_fall") for group in timing.find(table)]
-            late, early = max(delays), min(delays)
-            margin = room + mean - late
-            hold_margin = early - mean - HOLD_UNCERTAINTY
-        figures[name] = (late, margin, early, hold_margin)
-        if margin < 0:
-            fail(f"{label}: {name} {'setup' if ports[name] == 'input' else 'clock to output'} {late:.3f} ns misses "
-                 f"its {port_budget(name, ports[name])} ns budget by {-margin:.3f} ns")
-        if hold_margin < 0:
-            fail(f"{label}: {name} {'hold' if ports[name] == 'input' else 'early clock to output'} {early:.3f} ns "
-                 f"misses hold at the mean arrival by {-hold_margin:.3f} ns")
+            arcs[name] = (max(delays), min(delays))
     if insertion:
         text = ", ".join(f"{clock} {low:.3f} to {high:.3f} ns" for clock, (low, high) in insertion.items())
-        print(f"{label}: {len(pins)} pins, clock tree paths {text}")
-    return figures
+        print(f"{label}: {len(pins)} pins, clock tree paths {text}, mean register latency "
+              f"{', '.join(f'{clock} {value:.3f} ns' for clock, value in means.items())}")
+    return arcs, means
+
+
+# CHIP MARGINS
+# The chip launches an input its budget after its own register's clock, which comes at the block's mean
+# register latency with the chip's late derate, and captures an output at the same latency with the early
+# one. The late view serves setup and the early view hold. Setup uncertainty is 3% of the period and hold
+# uncertainty 50 ps, as in the constraints.
+def chip_margins(corner, late, early, means, ports):
+    margins = {}
+    for name in sorted(set(late) | set(early)):
+        if name not in late or name not in early:
+            fail(f"lib {corner}: {name} has arcs in one of the late and early views only")
+            continue
+        clock = port_clock(name)
+        mean = means[clock]
+        room = MODES["func"]["periods"][clock] - setup_uncertainty(clock) - port_budget(name, ports[name])
+        if ports[name] == "input":
+            setup = room - mean * (1 + CHIP_DERATE) - late[name][0]
+            hold = mean * (1 - CHIP_DERATE) - HOLD_UNCERTAINTY - early[name][1]
+        else:
+            setup = room + mean * (1 - CHIP_DERATE) - late[name][0]
+            hold = early[name][1] - mean * (1 + CHIP_DERATE) - HOLD_UNCERTAINTY
+        margins[name] = (setup, hold)
+        for check, margin in (("setup", setup), ("hold", hold)):
+            if margin < 0:
+                fail(f"lib {corner}: {name} misses {check} at the chip by {-margin:.3f} ns with its "
+                     f"{port_budget(name, ports[name])} ns budget")
+    return margins
 
 
 def mean_delay(timing):
@@ -569,21 +617,93 @@ def interface(name):
     return "test"
 
 
-def summarise(all_figures, arrivals):
-    for corner, figures in all_figures.items():
-        means = ", ".join(f"{clock} {arrivals[clock, corner]:.3f}" for clock in ("core_clk", "cam_clk"))
-        print(f"budget {corner}: mean arrivals {means} ns")
-        setup, hold = {}, {}
-        for name, (late, margin, early, hold_margin) in figures.items():
-            key = interface(name)
-            if key not in setup or margin < setup[key][1]:
-                setup[key] = (name, margin, late)
-            if key not in hold or hold_margin < hold[key][1]:
-                hold[key] = (name, hold_margin, early)
-        for key in ("camera link", "status stream", "channels out", "channels in", "test"):
-            if key in setup:
-                print(f"budget {corner} {key}: worst {setup[key][0]} {setup[key][2]:.3f} ns, margin "
-                      f"{setup[key][1]:+.3f} ns; hold {hold[key][0]} {hold[key][2]:.3f} ns, margin {hold[key][1]:+.3f} ns")
+# SIGN-OFF SLACKS
+# Output slacks come from sign-off's own timing report of the functional mode. Sign-off reports an
+# input's paths only under their endpoints, so each input's worst slack comes from a session set up
+# as sign-off's, which must give every output the report's slack as well.
+def signoff_slacks(run, scratch, ports):
+    jobs, logs = [], {}
+    for corner, (name, _, _) in CORNERS.items():
+        script = run / "timing/func" / name / "sta.tcl"
+        sim_tools.require(script, run / "timing/func" / name / "sta.tsv")
+        logs[corner] = scratch / f"port_slack_{corner}.log"
+        jobs.append((["env", f"EVR_SIGNOFF_STA={script}", f"EVR_ROOT={ROOT}", "openroad", "-exit", "-no_init",
+                      "-threads", "1", str(ROOT / "scripts/port_slack.tcl")], logs[corner]))
+    scratch.mkdir(parents=True, exist_ok=True)
+    elapsed = sim_tools.run_together(jobs, SESSION_TIMEOUT)
+    print(f"sign-off slacks: three sessions in {elapsed:.0f} s")
+
+    slacks = {}
+    for corner, (name, _, _) in CORNERS.items():
+        lines = logs[corner].read_text().splitlines()
+        if "ports done" not in lines:
+            raise CheckError(f"the port session of {corner} did not finish (log {logs[corner]})")
+        session = {}
+        for line in lines:
+            if not line.startswith("port\t"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 9:
+                raise CheckError(f"unparsed line in {logs[corner]}: {line}")
+            _, port, direction, _, delay, slack, _, role, _ = fields
+            if slack == "none" or role not in ("setup", "hold", "output setup", "output hold"):
+                continue
+            check = "setup" if delay == "max" else "hold"
+            value = float(slack)
+            session.setdefault(port, {})
+            session[port][check] = min(value, session[port].get(check, value))
+
+        report = {}
+        for line in (run / "timing/func" / name / "sta.tsv").read_text().splitlines():
+            fields = line.split("\t")
+            if fields[0] == "slack" and fields[2] in ("output setup", "output hold"):
+                check = fields[2].split()[1]
+                port, value = fields[5], float(fields[4])
+                report.setdefault(port, {})
+                report[port][check] = min(value, report[port].get(check, value))
+        for port, checks in sorted(report.items()):
+            for check, value in checks.items():
+                if abs(session.get(port, {}).get(check, math.inf) - value) > 0.001:
+                    fail(f"sign-off {corner}: the session reads {check} slack "
+                         f"{session.get(port, {}).get(check, 'none')} ns on {port}, the report {value:.3f} ns")
+            session[port] = checks
+        for port in sorted(set(session) - set(report)):
+            if ports.get(port) == "output":
+                fail(f"sign-off {corner}: the report gives no slack of output {port}")
+        slacks[corner] = session
+    return slacks
+
+
+def compare(corner, margins, slacks, ports):
+    rows = {}
+    for name in sorted(set(margins) | set(slacks)):
+        if base_name(name) in RESET_PORTS:
+            continue
+        if name not in margins:
+            fail(f"compare {corner}: sign-off times {name}, the views give it no arcs")
+            continue
+        if name not in slacks or set(slacks[name]) != {"setup", "hold"}:
+            fail(f"compare {corner}: the views give {name} arcs, sign-off no setup and hold slack")
+            continue
+        key = interface(name)
+        for check, margin in zip(("setup", "hold"), margins[name]):
+            slack = slacks[name][check]
+            excess = margin - slack
+            if excess > SLACK_TOLERANCE:
+                fail(f"compare {corner}: {name} {check} margin {margin:+.3f} ns in the views, "
+                     f"{slack:+.3f} ns at sign-off, optimistic by {excess:.3f} ns")
+            worst = rows.setdefault((key, check), {"worst": (name, margin, slack), "excess": (name, excess)})
+            if margin < worst["worst"][1]:
+                worst["worst"] = (name, margin, slack)
+            if excess > worst["excess"][1]:
+                worst["excess"] = (name, excess)
+    for key in ("camera link", "status stream", "channels out", "channels in", "test"):
+        for check in ("setup", "hold"):
+            if (key, check) in rows:
+                (name, margin, slack), (other, excess) = rows[key, check]["worst"], rows[key, check]["excess"]
+                print(f"compare {corner} {key} {check}: worst {name} views {margin:+.3f} ns, sign-off {slack:+.3f} ns; "
+                      f"largest excess {other} {excess:+.3f} ns")
+    print(f"compare {corner}: reset pins {', '.join(RESET_PORTS)} left out, {RESET_NOTE}")
 
 
 # NETLIST, PARASITICS, CONSTRAINTS, STREAM
@@ -681,28 +801,15 @@ def constant_outputs(config):
     return {name for entry in entries if entry.get("what") == "constant_output" for name in entry.get("names", [])}
 
 
-def read_arrivals(report):
-    sim_tools.require(report)
-    figures = json.loads(Path(report).read_text()).get("figures", {})
-    arrivals = {}
-    for clock in ("core_clk", "cam_clk"):
-        for corner, (name, _, _) in CORNERS.items():
-            key = f"clock_arrival_{clock}_func_{name}_ns"
-            if key not in figures:
-                raise CheckError(f"{report} has no figure {key}")
-            arrivals[clock, corner] = float(figures[key])
-    return arrivals
-
-
 def same_layout(gds, report):
     judged = [digest for path, digest in json.loads(Path(report).read_text()).get("inputs", {}).items()
               if path.endswith(".gds")]
     digest = hashlib.sha256(Path(gds).read_bytes()).hexdigest()
     if digest not in judged:
-        fail(f"{gds.name} is not the layout that {report} judged, so its clock arrivals do not apply")
+        fail(f"{gds.name} is not the layout that {report} judged, so its slacks do not apply")
 
 
-def plant_fault(views, scratch):
+def plant_fault(views, scratch, kind):
     faulty = scratch / "views"
     if faulty.exists():
         shutil.rmtree(faulty)
@@ -710,15 +817,41 @@ def plant_fault(views, scratch):
     for item in views.iterdir():
         if item.is_file():
             (faulty / item.name).symlink_to(item.resolve())
-    lef = faulty / "evr.lef"
-    lef.unlink()
-    text = (views / "evr.lef").read_text()
-    pattern = rf"(  PIN {re.escape(FAULT_PIN)}\n(?:(?!  END).*\n)*?      LAYER )Metal3( ;)"
-    planted, count = re.subn(pattern, r"\1TopMetal2\2", text)
+    if kind == "pin":
+        name = "evr.lef"
+        text = (views / name).read_text()
+        pattern = rf"(  PIN {re.escape(FAULT_PIN)}\n(?:(?!  END).*\n)*?      LAYER )Metal3( ;)"
+        planted, count = re.subn(pattern, r"\1TopMetal2\2", text)
+        what = f"pin {FAULT_PIN} moved to TopMetal2"
+    elif kind == "supply":
+        net, x, y = FAULT_SUPPLY
+        name = "evr.lef"
+        text = (views / name).read_text()
+        extra = f"        RECT  {x - 4:.3f} {y - 4:.3f} {x + 4:.3f} {y + 4:.3f} ;\n"
+        planted, count = re.subn(rf"(  PIN {net}\n(?:(?!  END).*\n)*?      LAYER TopMetal1 ;\n)", rf"\1{extra}", text)
+        what = f"an extra {net} landing at ({x}, {y})"
+    else:
+        corner, port, step = FAULT_ARC
+        name = f"evr_{corner}.lib"
+        text = (views / name).read_text()
+        lines, pin, kind, count = [], None, None, 0
+        for line in text.splitlines(keepends=True):
+            found = re.match(r'\s*pin\("(.+)"\) \{', line)
+            pin = found.group(1) if found else pin
+            found = re.search(r"timing_type : (\w+);", line)
+            kind = found.group(1) if found else kind
+            found = re.match(r'(\s*values\(")([-0-9.]+)("\);)', line)
+            if found and pin == port and kind == "setup_rising":
+                line = f"{found.group(1)}{float(found.group(2)) - step:.5f}{found.group(3)}\n"
+                count = 1
+            lines.append(line)
+        planted = "".join(lines)
+        what = f"the setup arc of {port} lowered by {step} ns in {name}"
     if count != 1:
-        raise CheckError(f"the fault could not be planted on {FAULT_PIN}")
-    lef.write_text(planted)
-    print(f"views: fault planted, pin {FAULT_PIN} moved to TopMetal2 in {lef}")
+        raise CheckError(f"the fault could not be planted: {what}")
+    (faulty / name).unlink()
+    (faulty / name).write_text(planted)
+    print(f"views: fault planted, {what}")
     return faulty
 
 
@@ -726,33 +859,35 @@ def main():
     parser = argparse.ArgumentParser(description="Hand-off views read as the chip's integrator reads them")
     parser.add_argument("views", nargs="?", default=str(ROOT / "build/evr/views"), help="folder of the views")
     parser.add_argument("--signoff-run", default=str(ROOT / "build/signoff/evr"),
-                        help="sign-off run of the same layout, whose report gives the mean clock arrivals")
+                        help="sign-off run of the same layout, whose slacks the views must not exceed")
     parser.add_argument("--config", default=str(ROOT / "flow/config.mk"))
-    parser.add_argument("--committed", action="store_true", help="the committed copies, LEF and Liberty only")
     parser.add_argument("--scratch", default=str(ROOT / "build/checks/views"))
-    parser.add_argument("--fault", action="store_true", help=f"move pin {FAULT_PIN} to {CHIP_LAYER}")
+    parser.add_argument("--fault", action="store_true", help="plant the fault that --fault-kind names")
+    parser.add_argument("--fault-kind", default="pin", choices=("pin", "supply", "arc"),
+                        help="a signal pin on the chip's layer, an extra supply landing, or an optimistic setup arc")
     args = parser.parse_args()
 
     views = Path(args.views)
+    run = Path(args.signoff_run)
+    scratch = Path(args.scratch)
     try:
         settings = read_settings(args.config)
         settings.update(read_settings(ROOT / "flow/backend.mk"))
         die = outline(settings)
         ports = rtl_ports(ROOT / "rtl/evr.sv")
         if args.fault:
-            views = plant_fault(views, Path(args.scratch))
-        arrivals = read_arrivals(Path(args.signoff_run) / "report.json")
+            views = plant_fault(views, scratch, args.fault_kind)
+        sim_tools.require(run / "report.json")
 
         # A missing view is a fault, and the others are still read.
-        wanted = ["evr.lef"] + [f"evr_{corner}.lib" for corner in CORNERS]
-        if not args.committed:
-            wanted += ["evr.v", "evr.gds"] + [f"evr_{corner}.spef" for corner in CORNERS] + \
-                [f"evr_{mode}.sdc" for mode in MODES]
+        libraries = [f"evr_{corner}{suffix}.lib" for corner in CORNERS for suffix in ("", "_early")]
+        wanted = ["evr.lef", *libraries, "evr.v", "evr.gds"] + [f"evr_{corner}.spef" for corner in CORNERS] + \
+            [f"evr_{mode}.sdc" for mode in MODES]
         present = {name for name in wanted if (views / name).is_file()}
         for name in wanted:
             if name not in present:
                 fail(f"{name} is missing from {views}")
-        for name in sorted(present & {"evr.lef", *[f"evr_{corner}.lib" for corner in CORNERS]}):
+        for name in sorted(present & {"evr.lef", *libraries}):
             with open(views / name) as handle:
                 if "generated by make views" not in handle.readline():
                     fail(f"{name} does not begin with the line that names make views")
@@ -760,18 +895,38 @@ def main():
         if "evr.lef" in present:
             check_lef(views / "evr.lef", ports, die)
         constant = constant_outputs(ROOT / "signoff/evr.toml")
-        figures = {corner: check_liberty(views / f"evr_{corner}.lib", corner, ports, arrivals, die, constant)
-                   for corner in CORNERS if f"evr_{corner}.lib" in present}
+        margins = {}
+        late_delays = {}
+        for corner in CORNERS:
+            sides = {}
+            for side, suffix in (("late", ""), ("early", "_early")):
+                if f"evr_{corner}{suffix}.lib" in present:
+                    sides[side] = check_liberty(views / f"evr_{corner}{suffix}.lib", corner, side, ports, die, constant)
+            if len(sides) != 2:
+                continue
+            (late, late_means), (early, early_means) = sides["late"], sides["early"]
+            if late_means != early_means or not late_means:
+                fail(f"lib {corner}: the late and early views give different mean register latencies")
+                continue
+            margins[corner] = chip_margins(corner, late, early, late_means, ports)
+            late_delays[corner] = late
         # With more than one corner loaded, every view gets the slow clock to output.
-        if len(figures) == len(CORNERS):
-            for name in figures["slow"]:
-                if ports[name] != "output" or name not in figures["typ"] or name not in figures["fast"]:
+        if len(late_delays) == len(CORNERS):
+            for name, (slow, _) in late_delays["slow"].items():
+                if ports[name] != "output" or name not in late_delays["typ"] or name not in late_delays["fast"]:
                     continue
-                slow, typical, fast = (figures[corner][name][0] for corner in ("slow", "typ", "fast"))
+                typical, fast = late_delays["typ"][name][0], late_delays["fast"][name][0]
                 if not fast < typical < slow:
                     fail(f"lib: {name} clock to output {slow:.3f} / {typical:.3f} / {fast:.3f} ns at slow, typical "
                          f"and fast, not falling from slow to fast")
-        summarise(figures, arrivals)
+
+        # The views against sign-off, port by port and corner by corner
+        slacks = signoff_slacks(run, scratch, ports)
+        for corner in CORNERS:
+            if corner not in margins:
+                fail(f"compare {corner}: the views give no margins")
+                continue
+            compare(corner, margins[corner], slacks[corner], ports)
 
         if "evr.v" in present:
             check_netlist(views / "evr.v", ports)
@@ -785,7 +940,7 @@ def main():
                 check_sdc(views / f"evr_{mode}.sdc", mode, ports)
         if "evr.gds" in present:
             check_gds(views / "evr.gds", die)
-            same_layout(views / "evr.gds", Path(args.signoff_run) / "report.json")
+            same_layout(views / "evr.gds", run / "report.json")
     except (CheckError, ValueError, OSError, KeyError) as error:
         sim_tools.finish(False, f"views: {error}")
     sim_tools.finish(not failures, f"views in {views}: {len(failures)} faults")
