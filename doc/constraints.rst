@@ -159,7 +159,7 @@ FIFO word is read at least two destination cycles after its pointer was sampled,
 The crossing check does not judge Gray coding or the one-bit steps of the reset handshake. The checker in
 ``tb/evr_crossing_checks.sv`` is bound to every instance of ``evr_async_fifo`` and ``evr_reset_handshake``, and
 it fails a run when a Gray pointer or a handshake state changes more than one bit at a source clock edge, except
-at a pointer clear, which happens while the other side is halted. Sign-off does not accept a bind in its bench,
+at a clear of a pointer that is not zero, which happens while the other side is halted. Sign-off does not accept a bind in its bench,
 so ``make check-crossing`` builds the bench with the checker and repeats every bench run, and
 ``make check-crossing-fault`` shows the checker failing on a write pointer that crosses in binary.
 

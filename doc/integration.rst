@@ -15,6 +15,8 @@ the pin. Full8 passed every check but the rebuilt check, which ran on the views 
 this layout's views committed, the rebuilt check passed on the same layout. Release 1.0 (run 022) rebuilt the
 block from a clean checkout of the release commit: its layout database, DEF and views equal run 021's, and its
 sign-off run full9 (SIGNOFF PASS) and the release run gave the same figures, the RTL simulation time aside.
+Run 023 wrote the views of release 1.0.1 from that same layout: Liberty arcs measured with the derates, an
+early view for each corner, and supply pins cut to the tap landings. Only the views changed.
 
 Views
 -----
@@ -27,9 +29,10 @@ file                                           content
 =============================================  ==============================================================
 ``evr.gds``                                    layout, the ECO's ``6_final.gds``
 ``evr.lef``                                    abstract: outline, pins, obstructions on Metal1 to TopMetal1
-``evr_slow.lib``                               timing model at slow_1p08V_125C
-``evr_typ.lib``                                timing model at typ_1p20V_25C
-``evr_fast.lib``                               timing model at fast_1p32V_m40C
+``evr_slow.lib``, ``evr_typ.lib``,             late timing models at slow_1p08V_125C, typ_1p20V_25C and
+``evr_fast.lib``                               fast_1p32V_m40C, for setup
+``evr_slow_early.lib``, ``evr_typ_early.lib``,  early timing models at the same corners, for hold
+``evr_fast_early.lib``
 ``evr.v``                                      final netlist without physical-only cells (fill and decap)
 ``evr_slow.spef``, ``evr_typ.spef``,           parasitics from the nominal rules, with capacitance times 1.12,
 ``evr_fast.spef``                              1 and 0.88
@@ -37,18 +40,38 @@ file                                           content
 ``evr_bist.sdc``                               register clock pin
 =============================================  ==============================================================
 
-The LEF and the three Liberty files are also committed under ``views/`` by ``make views-commit``. Each
+The LEF and the six Liberty files are also committed under ``views/`` by ``make views-commit``. Each
 begins with a comment line that names ``make views``, and sign-off's rebuilt check compares the committed
 copies with the ones that ``make signoff`` builds. ``make check-views`` reads the views as described
-below and fails on a pin off its side or layer, a missing port or supply tap, a shape on TopMetal2, or an
-arc that misses its budget.
+below. It fails on a pin off its side or layer, a missing port, a supply pin that is not one of the ten tap
+landings, a shape on TopMetal2, an arc that misses its budget, and a port whose margin in the views is more
+than 10 ps above sign-off's slack (Interface timing).
+
+The Liberty models are built in two steps. OpenSTA's ``write_timing_model`` gives the pins, their
+capacitances and the load tables of the outputs, but it sets the constraints' derates aside and writes only
+the late clock to output. A second session at each corner therefore times every port again with the
+constraints of the functional mode as sign-off reads them, their 5% derates included, each port at zero delay
+against its clock at the block's pin and without clock uncertainty. The setup and hold arcs of an input take
+the worst of these paths for a rising and for a falling input. Each clock to output table is shifted so that
+it gives the late arrival (``evr_CORNER.lib``) or the early arrival (``evr_CORNER_early.lib``) at the 20 fF
+load of the constraints, and keeps the slope of the port's output buffer. Both files of a corner hold the same
+check arcs. The library's comment gives the mean register latency of each clock at its corner (Clocks).
 
 Note the following for tools that read the views:
 
+- Read ``evr_CORNER.lib`` as the maximum and ``evr_CORNER_early.lib`` as the minimum library of a corner (in
+  OpenSTA, ``read_liberty -max`` and ``read_liberty -min``). The late file serves setup and the early file
+  hold, because one Liberty arc cannot hold both a late and an early clock to output.
+- The arcs already carry the block's 5% derates. Give the ``evr`` instance a derate of 1.0, early and late
+  (``set_timing_derate -early 1.0 -late 1.0 -cell_delay`` on the instance), and apply the chip's own derates
+  to the chip's cells and nets, its clock path to the interface registers included.
 - The SPEF files carry the corner scale in ``*C_UNIT`` (1.12 PF at slow and 0.88 PF at fast), because the
   platform has one set of nominal extraction rules.
 - The Liberty models were written with the test ports held at 0, so ``test_mode``, ``scan_en`` and
   ``bist_start`` have no arcs. ``st_data[31]`` is always 0 and has no arc either.
+- The reset pins keep the nominal arc that ``write_timing_model`` gives them. They feed only the reset
+  synchronizers, and sign-off bounds them at 8.0 ns from pin to register with clock latency ignored, which a
+  check arc cannot carry.
 - ``evr_func.sdc`` and ``evr_bist.sdc`` hold ``scan_en`` at 0 by case analysis. ``evr_shift.sdc`` leaves it
   free with no input delay and bounds its path to every register at 8.0 ns (see Scan).
 - VDD and VSS are ``pg_pin`` groups with a voltage map, and the cell area is the outline, 3,884,590 um2.
@@ -115,10 +138,12 @@ VSS   1205.36 to 1233.36      (1219.36, 807.03)
 VSS   1807.04 to 1835.04      (1821.04, 5.00), (1821.04, 1609.06)
 ====  ======================  =====================================
 
-The LEF gives every TopMetal1 strap of the mesh as part of the VDD and VSS pins, but the chip must land its
-TopMetal2 straps only on the ten tap squares, because the drop figures below assume exactly these feed
-points. Each landing needs TopVia2 cuts for the tap current (below) at no more than 7.0 mA a cut, which is
-70% of the technology's DC limit.
+The LEF gives each supply pin as its five tap landings, squares of 10 x 10 um on TopMetal1 centred on the
+tap centres above. The rest of the mesh lies under the TopMetal1 obstruction, so the chip can land its
+TopMetal2 straps only where the drop figures below assume them. A landing holds a 5 x 5 array of TopVia2 cuts,
+175 mA at 7.0 mA a cut (70% of the technology's DC limit). That is more than a whole rail draws at 1.25 times
+the design power of 150 mW (156 mA), so a landing does not depend on how the chip's grid shares the current
+among the taps.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -154,67 +179,88 @@ Clocks
 ``core_clk`` enters at the north centre and ``cam_clk`` in the middle of the west edge. Both trees are
 inside the block and are propagated in the views. The port budgets count from the mean clock arrival at
 the block's registers, so the chip's branch to the neuron cores' port flops (and to the camera receiver's
-and status receiver's flops) must arrive at the same time as this mean.
+and status receiver's flops) must arrive at the same time as this mean. Sign-off's mean arrival counts from
+the input of the buffer that the constraints place ahead of each clock port. The views' mean register latency
+counts from the clock pin, because the chip's own tree delivers the clock there, and this is the latency that
+the chip must match.
 
-==========  ======  ==================  ======================  ==================
-clock       corner  mean arrival (ns)   Liberty clock tree      run
-                                        path, min to max (ns)
-==========  ======  ==================  ======================  ==================
-core_clk    slow    2.151               1.894 to 2.298          full8, views 021
-core_clk    typ     1.357               1.200 to 1.468          full8, views 021
-core_clk    fast    0.919               0.808 to 0.998          full8, views 021
-cam_clk     slow    0.804               0.602 to 0.792          full8, views 021
-cam_clk     typ     0.505               0.384 to 0.504          full8, views 021
-cam_clk     fast    0.342               0.262 to 0.343          full8, views 021
-==========  ======  ==================  ======================  ==================
+==========  ======  ================  ===================  ======================
+clock       corner  mean arrival at   mean register        Liberty clock tree
+                    sign-off (ns)     latency, views (ns)  path, min to max (ns)
+==========  ======  ================  ===================  ======================
+core_clk    slow    2.151             2.078                1.894 to 2.298
+core_clk    typ     1.357             1.319                1.200 to 1.468
+core_clk    fast    0.919             0.900                0.808 to 0.998
+cam_clk     slow    0.804             0.754                0.602 to 0.792
+cam_clk     typ     0.505             0.478                0.384 to 0.504
+cam_clk     fast    0.342             0.328                0.262 to 0.343
+==========  ======  ================  ===================  ======================
 
-The mean arrival is taken over every register of the clock, and the Liberty column is the model's clock
-tree path averaged over its table, so the mean can lie outside that range (``cam_clk`` at slow and typical). The
-registers on port paths lie within 0.110 ns of the mean (sign-off full8, port skew). The tree meets the
+Sign-off's means are those of full9 (release 1.0), and the views' those of run 023, written from the same
+layout. The mean is taken over every register of the clock, and the Liberty column is the model's clock tree
+path averaged over its table, so the mean can lie outside that range (``cam_clk`` at slow and typical). The
+registers on port paths lie within 0.110 ns of the mean (sign-off full9, port skew). The tree meets the
 specification's insertion and skew targets. ``make check-clock`` reads an insertion of 2.472 ns against
 3.0 ns and a skew of 0.408 ns against 0.6 ns at slow, macro clock pins included, and 1.056 ns and 0.193 ns
-at fast (full8, run 021). The clock pins of each SRAM bank arrive at least 0.118 ns before its row
-registers at slow.
+at fast (run 022). The clock pins of each SRAM bank arrive at least 0.118 ns before its row registers at slow.
 
 Interface timing
 ----------------
 
-``make check-views`` reads each Liberty view against the budgets of the constraints (camera link 4.5 ns,
-status stream 3.5 ns, channels 4.8 ns out and 4.4 ns in, test pins 20% of the period). An input must meet
-its setup arc when the chip launches it its budget after the mean arrival, and its hold arc when it
-changes right at the mean arrival. An output must reach a chip register, clocked at the mean arrival, its
-budget before the next edge, with 20 fF of load. Setup uncertainty (3%) and 50 ps of hold uncertainty are
-taken off. The table gives the worst port of each interface (views 021, with the mean arrivals of full8).
-The late arc is the setup arc of an input or the clock to output of an output, and the early arc is the hold
-arc of an input or the faster clock to output of an output.
+A chip-level timing run reads each port's margin from the views as follows. The chip clocks its interface
+registers at the views' mean register latency, with its own 5% derate on that clock path, late when it
+launches an input and early when it captures an output for setup, and the other way round for hold. An input
+arrives its budget after the launch (camera link 4.5 ns, status stream 3.5 ns, channels 4.4 ns in and 4.8 ns
+out, test pins 20% of the period), and an output must reach the chip's register its budget before the next
+edge, with 20 fF of load. Setup uncertainty is 3% of the period and hold uncertainty 50 ps, as in the
+constraints.
 
-==============  ======  ==============================  ==========  ==========================  ==========
-interface       corner  late arc (ns)                   margin      early arc (ns)              margin
-                                                        (ns)                                    (ns)
-==============  ======  ==============================  ==========  ==========================  ==========
-camera link     slow    ``cam_valid`` setup 0.481       +3.915      ``cam_ready`` 1.437         +0.583
-camera link     typ     ``cam_data[31]`` setup 0.278    +4.417      ``cam_ready`` 0.886         +0.331
-camera link     fast    ``cam_valid`` setup 0.158       +4.700      ``cam_ready`` 0.591         +0.199
-status stream   slow    ``st_ready`` setup 1.806        +3.590      ``st_data[26]`` 1.263       +0.409
-status stream   typ     ``st_ready`` setup 1.103        +4.592      ``st_data[26]`` 0.791       +0.236
-status stream   fast    ``st_ready`` setup 0.667        +5.191      ``st_data[26]`` 0.536       +0.144
-channels out    slow    ``ch3_data[0]`` 3.697           +2.088      ``ch0_data[17]`` 2.498      +0.297
-channels out    typ     ``ch3_data[0]`` 2.276           +2.715      ``ch0_data[17]`` 1.576      +0.169
-channels out    fast    ``ch3_data[0]`` 1.470           +3.083      ``ch0_data[17]`` 1.067      +0.098
-channels in     slow    ``ch0_ready`` setup 1.464       +0.419      ``ch5_ack`` 1.333           +0.767
-channels in     typ     ``ch0_ready`` setup 0.813       +1.863      ``ch5_ack`` 0.873           +0.434
-channels in     fast    ``ch0_ready`` setup 0.427       +2.688      ``ch5_ack`` 0.621           +0.248
-test pins       slow    ``scan_in[4]`` setup -0.853     +5.397      ``scan_out[0]`` 2.614       +0.413
-test pins       typ     ``scan_in[4]`` setup -0.572     +5.910      ``scan_out[0]`` 1.643       +0.236
-test pins       fast    ``scan_in[4]`` setup -0.416     +6.192      ``scan_out[0]`` 1.105       +0.135
-==============  ======  ==============================  ==========  ==========================  ==========
+``make check-views`` computes this margin from the Liberty for every port and corner, for setup from the late
+view and for hold from the early one, and compares it with sign-off's slack for the same port, check and
+corner in the functional mode. An output's slack comes from sign-off's timing report. Sign-off reports an
+input's paths only under their endpoints, so an input's worst slack comes from an OpenSTA session set up as
+sign-off's, with its libraries, layout, parasitics and constraints, which must also give every output the
+report's slack. The check fails where the views exceed sign-off by more than 10 ps, and where a port or a
+corner is missing on either side. The table gives the worst port of each interface and the largest excess of
+any of its ports (views of run 023 against sign-off full9, the same layout).
 
-These margins count from the mean arrival without on-chip variation. Sign-off launches the input from the
-late arrival of its reference register with 5% derates on the path. Our OpenSTA session with sign-off's
-constraints and parasitics of full8 found +0.20 ns of setup slack on ``ch0_ready`` at slow (run 021, into the
-enable of a queue's prefetch clock gate), against +0.419 ns here. The chip must therefore keep ``chN_ready``
-within its 4.4 ns budget with its own derates included. The model holds one clock to output arc per corner, so
-the output hold margins use the faster of the rising and falling arcs and are optimistic by the early derate.
+==============  ======  =====  ==================  ==========  ==========  ==============
+interface       corner  check  worst port          views       sign-off    largest excess
+                                                   (ns)        (ns)        (ns)
+==============  ======  =====  ==================  ==========  ==========  ==============
+camera link     slow    setup  ``cam_valid``       +3.848      +3.843      +0.005
+camera link     slow    hold   ``cam_ready``       +0.616      +0.692      +0.005
+camera link     fast    setup  ``cam_valid``       +4.665      +4.663      +0.001
+camera link     fast    hold   ``cam_ready``       +0.198      +0.231      +0.001
+status stream   slow    setup  ``st_ready``        +3.455      +3.450      +0.005
+status stream   slow    hold   ``st_data[0]``      +0.436      +0.512      +0.005
+status stream   fast    setup  ``st_ready``        +5.130      +5.128      +0.001
+status stream   fast    hold   ``st_data[0]``      +0.140      +0.173      +0.001
+channels out    slow    setup  ``ch6_data[21]``    +1.684      +1.892      -0.208
+channels out    slow    hold   ``ch0_data[17]``    +0.148      +0.356      -0.208
+channels out    fast    setup  ``ch3_data[0]``     +2.938      +3.028      -0.090
+channels out    fast    hold   ``ch0_data[17]``    +0.021      +0.111      -0.090
+channels in     slow    setup  ``ch0_ready``       +0.208      +0.201      +0.007
+channels in     slow    hold   ``ch5_ack``         +0.457      +0.449      +0.007
+channels in     fast    setup  ``ch0_ready``       +2.592      +2.590      +0.002
+channels in     fast    hold   ``ch5_ack``         +0.127      +0.125      +0.002
+test pins       slow    setup  ``bist_done``       +5.043      +5.250      +0.007
+test pins       slow    hold   ``scan_out[0]``     +0.256      +0.463      +0.007
+test pins       fast    setup  ``bist_done``       +6.064      +6.154      +0.002
+test pins       fast    hold   ``scan_out[0]``     +0.056      +0.146      +0.002
+==============  ======  =====  ==================  ==========  ==========  ==============
+
+The typical corner lies between the two (largest excess +0.004 ns, outputs -0.132 ns). No port is more
+optimistic in the views than at sign-off by more than 7 ps, so the chip can use the views without a margin of
+its own. The inputs' excess of 1 to 7 ps comes from the parasitics, since the views read the block's own
+extraction scaled to the corner and sign-off extracts afresh, and from the clock port's buffer, which
+sign-off places ahead of the pin and the views leave to the chip. Every output reads 0.1 times the mean latency
+lower in the views (0.208 ns at slow, 0.132 ns at typical, 0.090 ns at fast). Sign-off times an output against
+its reference register's late arrival for setup and its early arrival for hold, the same side as the launch,
+while the chip derates the clock of its capturing register to the other side. The views are therefore the
+tighter of the two on outputs, by the derate of the chip's own clock path.
+
+The reset pins are left out of the comparison, for the reason given under Views.
 
 Resets
 ------
@@ -318,7 +364,7 @@ The following figures rest on the SRAMs' abstract or typical-only models and are
 What was not run:
 
 - The DRC check of sign-off full8 left density out.
-- No chip-level timing was run with these views. The interface margins above come from the Liberty and the
-  mean arrivals alone.
+- No chip-level timing run was made with these views in a chip netlist. The interface margins above are
+  computed from the Liberty by ``make check-views``, as a chip-level run would read them.
 - Scan capture, at-speed test and ATPG were not run. BIST was run fault-free and with one planted fault.
 - Dynamic drop was not analysed.

@@ -576,7 +576,7 @@ bypassed.
 On a core reset, the core side first refuses every transfer (``cam_ready`` and every ``chN_valid`` low) and
 stops every memory access, and one cycle later the core logic is reset. A reset of either domain resets both
 sides of both FIFOs by a handshake. The side that is not in reset stops its transfers before either side clears
-its pointers, and neither side accepts a transfer until both domains are out of reset and each side has seen the
+a pointer that is not zero, and neither side accepts a transfer until both domains are out of reset and each side has seen the
 other's release.
 
 .. list-table::

@@ -379,16 +379,21 @@ In the core domain, assertion and release follow a fixed order:
 3. On release, the flops leave reset first, and MEN follows the logic.
 
 A reset of either domain resets both sides of both FIFOs by a handshake. The side whose domain is reset stops at
-once. The other side learns of it through a two-flop synchronizer and stops, refusing transfers, and only then do
-both sides clear their pointers. Transfers resume only after both domains have released and each side has seen
-the other side's release. SRAM contents survive every reset, and ``CONTROL`` comes out of a core reset with
-routing disabled until the host has configured the tables.
+once. The other side learns of it through a two-flop synchronizer and stops, refusing transfers, and only then does
+either side clear a pointer that is not zero. Transfers resume only after both domains have released and each side
+has seen the other side's release. SRAM contents survive every reset, and ``CONTROL`` comes out of a core reset
+with routing disabled until the host has configured the tables.
 
 - A camera reset alone empties both FIFOs and closes an open configuration packet. The core pipeline finishes
   the words already past the ingress register, queues and channels go on, and registers and tables are kept.
   Answers and rate reports that meet the status FIFO in reset are dropped and counted (``REPORTS_DROPPED``).
 - A core reset alone empties both FIFOs, the pipeline and the queues, closes an open packet, and clears the
   counters, the acknowledge counts, the snapshot and ``CONTROL``.
+
+A side in reset asserts its clear in every cycle in which it still sees the other side halted, and that view lags
+by the synchronizer. A reset that arrives before the handshake of an earlier reset has completed can therefore
+assert the clear when the other side has already been released, or has even started transfers again. The pointer
+of the side in reset is still zero from the earlier clear, so nothing moves.
 
 Ports and budgets
 -----------------

@@ -86,11 +86,11 @@ do-eco:
 # HAND-OFF VIEWS
 # The views are of the final layout, the ECO's copy. Each Liberty view comes from a session with
 # only its own corner loaded, and its arcs are then measured again with the derates in a second one.
-# A supply pin of 8 um takes a 4 x 4 TopVia2 array, 160 mA at 10 mA a cut, which is more than a
-# whole rail draws at 1.25 times the design power.
+# A supply pin of 10 um takes a 5 x 5 TopVia2 array, 175 mA at 7 mA a cut (70% of the DC limit),
+# which is more than a whole rail draws at 1.25 times the design power (156 mA).
 EVR_VIEW_RUN = $(EVR_BACKEND_ORFS) run RUN_SCRIPT=$(EVR_SCRIPTS)/views.tcl RESULTS_DIR=$(EVR_ECO) \
   EVR_VIEWS=$(EVR_VIEWS) EVR_VIEW_DB=$(EVR_ECO)/6_final.odb EVR_VIEW_SDC=$(EVR_ECO)/6_1_fill.sdc \
-  EVR_TAPS=$(EVR_BUILD)/power_sources.toml EVR_TAP_PIN_SIZE=8.0
+  EVR_TAPS=$(EVR_BUILD)/power_sources.toml EVR_TAP_PIN_SIZE=10.0
 
 views: eco
 	$(EVR_STAGE) $(EVR_BUILD)/.stamp-views $(EVR_VIEWS)/evr_fast.lib \

@@ -60,8 +60,11 @@ module evr_async_fifo #(
 
   // The binary count keeps only its index bits and takes its top bit from the Gray pointer. A binary
   // top bit would equal the Gray one, and synthesis would merge the two flops under either name.
-  // A clear moves several pointer bits at once. The other side is halted then, and it runs again
-  // only after it has seen this side released, which happens at least one cycle after the clear.
+  // A clear that changes the pointer moves several bits at once. The other side is halted then, and
+  // it runs again only after it has seen this side released, which happens at least one cycle after
+  // the clear. A side in reset also clears while its lagging view still shows the other side halted,
+  // so it can clear when the other side is already released or running. Its pointer is zero in that
+  // case, so nothing moves.
   assign write_accept = write_push & write_active;
   assign write_binary = {write_gray_q[INDEX_BITS], write_index_q};
   assign write_binary_next = write_binary + (INDEX_BITS + 1)'(write_accept);

@@ -34,8 +34,8 @@ module evr_reset_handshake (
   assign peer_cleared = peer[0];
 
   // NEXT STATE
-  // Pointers are cleared only once both sides have halted. A side runs again only after it is out of
-  // reset itself and has seen the other side out of reset with its pointers cleared.
+  // A side clears its pointers in HALT while it sees the other side halted. A side runs again only after
+  // it is out of reset itself and has seen the other side out of reset with its pointers cleared.
   always_comb begin
     state_next = state;
     case (state)
@@ -74,6 +74,8 @@ module evr_reset_handshake (
 
   // OUTPUTS
   assign active = (state == RUN) && !stop && !peer_halted;
+  // A side in reset goes on clearing while its view of the other side still shows it halted, though
+  // the other side may be in RELEASED or RUN by then. Its pointer is zero then, so nothing moves.
   assign clear = (state == HALT) && peer_halted;
 
 endmodule

@@ -30,4 +30,5 @@ run  change                                 stage  WNS func/shift/bist (ns)  TNS
 019  final: run 016 SDC, SIGNOFF PASS       final  +0.08 / +0.51 / +0.08     0              +0.10      0         0    708,311     57.0%
 021  scan_en bound, its buffers sized       final  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
 022  release 1.0, clean checkout           final  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
+023  views: derated arcs, tap supply pins  views  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
 ===  =====================================  =====  ========================  =============  =========  ========  ===  ==========  ===========

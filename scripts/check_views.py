@@ -47,9 +47,9 @@ CHIP_DERATE = 0.05
 SLACK_TOLERANCE = 0.010
 SESSION_TIMEOUT = 1800
 # Every tap must carry a whole rail at 1.25 times the design power (150 mW at 1.2 V), through TopVia2
-# cuts of 0.9 um at 1.06 um spacing, enclosed by 0.5 um, and 10 mA each.
+# cuts of 0.9 um at 1.06 um spacing, enclosed by 0.5 um, at 70% of their DC limit of 10 mA.
 TAP_CURRENT = 1.25 * 125.0
-CUT_CURRENT = 10.0
+CUT_CURRENT = 7.0
 CUT_WIDTH, CUT_SPACING, CUT_ENCLOSURE = 0.9, 1.06, 0.5
 RESET_NOTE = "bounded pin to register by sign-off (8.0 ns, clock latency ignored), which a check arc cannot carry"
 
@@ -827,7 +827,7 @@ def plant_fault(views, scratch, kind):
         net, x, y = FAULT_SUPPLY
         name = "evr.lef"
         text = (views / name).read_text()
-        extra = f"        RECT  {x - 4:.3f} {y - 4:.3f} {x + 4:.3f} {y + 4:.3f} ;\n"
+        extra = f"        RECT  {x - 5:.3f} {y - 5:.3f} {x + 5:.3f} {y + 5:.3f} ;\n"
         planted, count = re.subn(rf"(  PIN {net}\n(?:(?!  END).*\n)*?      LAYER TopMetal1 ;\n)", rf"\1{extra}", text)
         what = f"an extra {net} landing at ({x}, {y})"
     else:

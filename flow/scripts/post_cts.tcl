@@ -125,7 +125,6 @@ foreach net $wide {
 set leaf_index 0
 set moved 0
 set lifted 0
-set ::evr_leaf_buffers {}
 foreach net $wide {
   set points {}
   foreach iterm [$net getITerms] {
@@ -170,7 +169,6 @@ foreach net $wide {
       incr lifted
     }
     evr_clock_group "clock_leaf_[incr leaf_index]" $split_master $parent $group
-    lappend ::evr_leaf_buffers "clock_leaf_$leaf_index"
     incr moved [llength $group]
     set points $rest
   }
@@ -403,9 +401,6 @@ foreach gate $gates {
   if { [lsearch -index 1 $chains $gate] < 0 && [llength [evr_clock_sinks [[$gate findITerm GCLK] getNet]]] } {
     lappend chains [list gate $gate "clock_gate_[incr gate_index]"]
   }
-}
-foreach name $::evr_leaf_buffers {
-  lappend chains [list leaf [$block findInst $name] $name]
 }
 estimate_parasitics -placement
 

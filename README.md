@@ -45,12 +45,53 @@ commit: every stage rebuilt from the committed files, from synthesis on. Nothing
 | four-state reset | no control output unknown after reset | 0 unknown samples | `make check-reset-x`, run 022 |
 | reset handshake | no transfer or early clear when the two-bit reset step is seen as 00 or 11 | pass, 648 of 972 steps glitched | `make check-reset-handshake`, run 022 |
 | crossings | one-bit steps of Gray pointers and handshake states | 11 of 11 bench runs with the checker pass | `make check-crossing`, run 022 |
-| hand-off views | LEF and Liberty of the final layout, committed and rebuilt | rebuilt check passes, `make check-views` passes | sign-off full9 and `make check-views`, run 022 |
+| hand-off views | LEF and Liberty of the final layout, committed and rebuilt; no port more optimistic than sign-off by over 10 ps | rebuilt check passes; largest excess +0.007 ns (inputs), outputs 0.09 to 0.21 ns below sign-off | `make check-views`, views 023 against full9 |
 | cells | about 31,000 planned | 35,572 synthesized, 27,587 logic cells, 5,145 registers | sign-off full9 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% (sign-off draw) | sign-off full9 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20); survivors 6 and 16 change no port (Verification) | sign-off full9 |
 | coverage | 90% lines and branches | 100% lines and branches with three reasoned exclusions | sign-off full9 |
 
 ![Clock nets of the final layout over the macro outlines](runs/evr_clock_run018.png)
+
+## Verification
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. The bench catches 28 of the 30 and all
+20. The two survivors change no sequence at any port, so no test can catch them. They stay in the draw, and the
+reason is recorded here.
+
+Mutant 6 inverts bit 38 of the constant that `evr_issue` loads into the ingress register for a payload word
+that does not close an open packet (an orphan payload, or any payload of a packet but its last). The
+multiplexer carries 49 bits of the slot (kind, opcode, operand and word), and bit 38 is bit 6 of the operand.
+The slot always has kind NONE, so the mutant only turns its operand from 0x000 into 0x040 on its way from C0
+to C6. For a slot of kind NONE the operand reaches the places below, and none of them acts on it.
+
+| stage | use of the operand | why nothing changes |
+|---|---|---|
+| C0 | address of `u_remap` and of port A of `u_rate` | MEN is low, since the slot is no event and no remap or rate command |
+| C0, C1 | region that the balancer's cancel logic compares | only a remap write is compared |
+| C1 | counted-bit lookup for the slot's rate count | only an event or a rate read uses that count |
+| C2 | bank address (operand bits 11:3) | MEN of every bank is low |
+| C2 | rate write address, forwarding and hot-region registers | each needs an event or a remap write |
+| C5, C6 | record lane, register address, status word, marker tick | these use bits 2:0, 3:0 or a barrier's tick, and only a read or a barrier pushes a status word |
+
+Bad packets already send NONE slots with any operand down the same path, so nothing relies on a zero operand
+there.
+
+Mutant 16 inverts the clock at the CLK pin of `u_config.u_tick_gate`. The `TICK` register and its known flag
+then load at the falling edge of `core_clk`, half a cycle before the rising edge at which the design loads
+them. Their enable (an event retiring from C6) and their data (that event's tick) come from flops on the rising
+edge, so the value loaded is the same. Only a `REGISTER_READ` of `TICK` reads the register, and its answer is
+loaded into the status word register at a rising edge. At a rising edge where the two values differ, C6 holds
+the retiring event, which pushes no status word, and at every other rising edge they are equal. A core reset
+clears both versions alike. The barrier logic uses the tick kept in `evr_issue` on an ungated clock, and the
+rate counts use no tick, so neither sees the mutant. Raising `scan_en` would open the gate in every cycle, but
+in the netlist the flops then shift scan data, so no functional run raises it.
+
+Both arguments were checked in simulation (run 024). The RTL with each mutant applied by hand ran the eleven
+bench runs and `test=random` with seeds 2 to 200, with every output traced at each change. In all 210 runs of
+each mutant the traces equal those of the design. Probes inside showed mutant 6 active in 5 of the 11 bench
+runs and in every random run, and mutant 16 active in every run, and every internal difference fell where the
+argument puts it. The argument for mutant 16 holds at the level of clock edges, without delays, and no formal
+equivalence of either mutant was proven on the whole design.
 
 ## Status
 
@@ -63,18 +104,11 @@ scan, latency, four-state reset, reset handshake, netlist BIST, clock, current d
 
 Open:
 
-- The Liberty views count port delays from the mean clock arrival with no chip-side derating, so their
-  margins are optimistic against sign-off's (`ch0_ready` at slow: +0.419 ns in the Liberty, +0.20 ns in our
-  OpenSTA session with sign-off's constraints and parasitics, run 021);
-  output hold uses one clock-to-output arc a corner. The LEF offers the whole TopMetal1 mesh as supply pins,
-  while the drop figures assume the ten tap squares (integration notes).
-- The reset side of a FIFO handshake asserts its clear while the other side may already be released, with
-  its own pointer at zero, so nothing moves (`make check-reset-handshake` counts 716 such clears); the FIFO's
-  comment that the other side is halted then is not exact. Two balancer signals (`cancel1`, `fill_cancel0`)
-  look unreachable from reading the code; no test shows it either way.
+- Two balancer signals (`cancel1`, `fill_cancel0`) look unreachable from reading the code; no test shows it
+  either way.
 - The ECO's `scan_en` step judges the bound on its own extraction, which put every scan enable path above
   its 0.5 ns margin, while sign-off reads +0.397 ns on one (run 021): the margin is an estimate.
-  `flow/scripts/post_cts.tcl` still adds the leaf groups to its chain list, which no later step reads.
+- Sign-off's mutant draw leaves two survivors, 6 and 16, which change no port's sequence (Verification).
 - The design is flat, so no flat-timing script across levels applies.
 
 ## Release 1.0
@@ -111,7 +145,9 @@ floorplan and the port budgets, and `doc/integration.rst` is the note for the ch
 
 ## RTL freeze
 
-The RTL is frozen at commit 8b6f94e, the last change to `rtl/`. Its netlist fixed the outline at 53%
+The RTL is frozen at commit 8b6f94e, the last change to its logic. Release 1.0.1 changed only comments in
+`rtl/` (the FIFO's reset clear), and its synthesized netlist equals release 1.0's once the source line
+attributes are set aside (run 024). Its netlist fixed the outline at 53%
 starting utilization: core 2386.56 x 1591.38 um, die 2406.72 x 1614.06 um, 1.500:1 (`make -f mk/flow.mk
 outline`, see Floorplan and power grid, Outline). A later RTL change needs a reason from a report, a review
 finding or a failing test.
