@@ -104,12 +104,30 @@ scan, latency, four-state reset, reset handshake, netlist BIST, clock, current d
 
 Open:
 
-- Two balancer signals (`cancel1`, `fill_cancel0`) look unreachable from reading the code; no test shows it
-  either way.
+- The balancer's two cancel signals: a SymbiYosys proof (sources in `formal/`, not yet run by make) shows
+  `cancel1` never asserts (k-induction) and reaches `fill_cancel0`, also with a move that would otherwise
+  be applied, but only in a model whose lanes, crossbar, queue control and configuration are free. No bench
+  case reaches `fill_cancel0` yet, and `cancel1`'s logic is still in the RTL and the layout.
 - The ECO's `scan_en` step judges the bound on its own extraction, which put every scan enable path above
   its 0.5 ns margin, while sign-off reads +0.397 ns on one (run 021): the margin is an estimate.
 - Sign-off's mutant draw leaves two survivors, 6 and 16, which change no port's sequence (Verification).
 - The design is flat, so no flat-timing script across levels applies.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit 522e5ed. Its layout is release 1.0's; what changed is the hand-off views. Each
+Liberty view is now measured again with sign-off's constraints and derates, as a late and an early file a
+corner, with the mean register latency in the arcs, so that a chip-level STA reads no port margin above
+sign-off's slack (inputs within +0.007 ns, outputs 0.09 to 0.21 ns below, views run 023 against full9). The
+LEF's supply pins are the ten tap landings on TopMetal1. Comments in `rtl/` changed and the netlist did not
+(run 024).
+
+A clean checkout of 522e5ed ran `make signoff` once (run 025, 2 h 2 min): every stage was rebuilt, the whole
+sign-off gave **SIGNOFF PASS evr: 31 passed** (the lock check among them; not applicable: frozen, levels,
+faults), every own check passed, and the rebuilt views equalled the committed ones. `signoff run
+signoff/evr.toml --release` on that layout gave **SIGNOFF PASS evr: 31 passed**. Setup +0.133 ns, hold
++0.098 ns, 132.99 mW, equal to run 022 within the record check. The final DEF was not compared with release
+1.0's, whose build was not kept.
 
 ## Release 1.0
 
