@@ -9,6 +9,7 @@ include mk/backend.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/views.mk
+include mk/formal.mk
 
 .PHONY: help bench function early model-test vectors ci signoff
 

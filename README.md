@@ -104,10 +104,15 @@ scan, latency, four-state reset, reset handshake, netlist BIST, clock, current d
 
 Open:
 
-- The balancer's two cancel signals: a SymbiYosys proof (sources in `formal/`, not yet run by make) shows
-  `cancel1` never asserts (k-induction) and reaches `fill_cancel0`, also with a move that would otherwise
-  be applied, but only in a model whose lanes, crossbar, queue control and configuration are free. No bench
-  case reaches `fill_cancel0` yet, and `cancel1`'s logic is still in the RTL and the layout.
+- The balancer's two cancel signals. SymbiYosys proofs in `formal/` (run by `make formal`, planted failures
+  by `make formal-fault`, both outside CI) show that `cancel1` never asserts (k-induction) and reach
+  `fill_cancel0`, also with a move that would otherwise be applied, in a model whose lanes, crossbar, queue
+  control and configuration are free. Run by sby directly, each task gave its expected outcome: covers
+  reached at steps 7 and 8, induction passed, the ingress FIFO's head-word rule proved in 274 s and 305 s
+  (narrow data), and the four planted tasks each failed. No whole `make formal` run had finished when this
+  landed. Still open: a bench case that reaches `fill_cancel0` in the full design, and the removal of
+  `cancel1`. Its RTL change stands as `eco/cancel1.patch` (for a copy of `rtl/`), but make does not apply it
+  yet, and no ECO of the routed layout has been made.
 - The ECO's `scan_en` step judges the bound on its own extraction, which put every scan enable path above
   its 0.5 ns margin, while sign-off reads +0.397 ns on one (run 021): the margin is an estimate.
 - Sign-off's mutant draw leaves two survivors, 6 and 16, which change no port's sequence (Verification).
