@@ -110,7 +110,7 @@ Open:
   control and configuration are free. Run by sby directly, each task gave its expected outcome: covers
   reached at steps 7 and 8, induction passed, the ingress FIFO's head-word rule proved in 274 s and 305 s
   (narrow data), and the four planted tasks each failed. A whole `make formal` run (6 min 33 s) gave every
-  expected outcome, `cancel1`'s two covers unreached among them; `make formal-fault` was not run whole. Still open: a bench case that reaches `fill_cancel0` in the full design, and the removal of
+  expected outcome, `cancel1`'s two covers unreached among them, and `make formal-fault` (17 s) saw all four planted tasks fail. Still open: a bench case that reaches `fill_cancel0` in the full design, and the removal of
   `cancel1`. Its RTL change stands as `eco/cancel1.patch` (for a copy of `rtl/`), but make does not apply it
   yet, and no ECO of the routed layout has been made.
 - The ECO's `scan_en` step judges the bound on its own extraction, which put every scan enable path above
