@@ -69,6 +69,7 @@
       "+test=workload",
       "+test=config",
       "+test=barrier",
+      "+test=cancel",
       "+test=rate",
       "+test=ecc",
       "+test=backpressure",

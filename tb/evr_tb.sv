@@ -1344,6 +1344,98 @@ module evr_tb;
     wait_idle();
   endtask
 
+  // HOST WRITE RIGHT BEHIND A HELD BARRIER
+  // Channel 7 is held full, so every event to core 7 waits in C6 and one word taken from the channel lets the
+  // pipeline on by one event. The barrier that closes the hot region's timestep is stepped into the ingress
+  // register, and a camera reset then empties the ingress FIFO of the event that opened the next timestep. The
+  // host's remap write to the hot region is queued behind the barrier, so its last word directly follows the
+  // barrier slot, and the move that the snapshot would give once every core acknowledges must be cancelled.
+  task automatic step_channel(int channel);
+    @(posedge core_clk);
+    ready_mode[channel] = READY_HIGH;
+    @(posedge core_clk);
+    ready_mode[channel] = READY_LOW;
+    repeat (16) @(negedge core_clk);
+  endtask
+
+  task automatic test_cancel();
+    int hot = 37;
+    int other = 120;
+    int row_hot = 11;
+    int row_other = 12;
+    int tick = 300;
+    int depth = 259;          // queue, output register and prefetch of one channel
+    int steps = 24;
+    int hot_events = depth + 6 + steps;
+    logic [15:0] host_entry = remap_entry(row_hot, 5, 0);
+    longint start;
+
+    for (int k = 0; k < 8; k++) begin
+      record_write(row_hot, k, record_data(k == 0, 0, $urandom_range(65535), $urandom_range(7), $urandom_range(7)));
+      record_write(row_other, k, record_data(k < 3, k, $urandom_range(65535), $urandom_range(7), $urandom_range(7)));
+    end
+    for (int r = 0; r < 256; r++) base_remap[r] = remap_entry(row_other, $urandom_range(7), 0);
+    base_remap[hot] = remap_entry(row_hot, 7, 0);
+    fresh_balancer(CONTROL_ROUTE | CONTROL_BALANCE);
+
+    // fill channel 7 and step the barrier into the ingress register
+    ready_mode[7] = READY_LOW;
+    start = cam_accepted;
+    for (int i = 0; i < hot_events; i++) send(region_event(hot, tick));
+    send(region_event(other, tick + 1));
+    wait_accepted(start + depth);
+    repeat (200) @(negedge core_clk);
+
+    // The link takes one word a step. The model must not see the opening event, which the reset loses.
+    for (int i = 0; i < steps; i++) begin
+      if (cam_accepted == start + hot_events) u_cam.discard = 1;
+      step_channel(7);
+      if (cam_accepted > start + hot_events) u_cam.discard = 0;
+    end
+    repeat (40) @(negedge core_clk);
+    if (cam_accepted != start + hot_events + 1 || u_cam.discard)
+      fail($sformatf("the link took %0d of %0d words while the barrier was stepped", cam_accepted - start,
+                     hot_events + 1));
+
+    // camera reset, with the barrier kept and its event lost
+    #3.1;
+    cam_rst_n = 1'b0;
+    repeat (12) @(negedge cam_clk);
+    @(posedge cam_clk);
+    #0.7;
+    cam_rst_n = 1'b1;
+    model.camera_reset_release();
+    model.barrier();
+    model.tick = 10'(tick + 1);
+    wait_ready();
+    expect_model(model.snapshot_pending && model.snapshot_has_region && model.snapshot_region == hot &&
+                 model.snapshot_core != host_entry[11:9], "snapshot of the hot region taken at the held barrier");
+
+    // host write queued behind the barrier, then the channel let go
+    remap_write(hot, host_entry);
+    wait_sent();
+    repeat (40) @(negedge core_clk);
+    ready_mode[7] = READY_HIGH;
+    wait_idle();
+    register_read(REG_ACK_STATE);
+    register_read(REG_MOVES_CANCELLED);
+    wait_idle();
+    expect_model(!model.snapshot_pending && model.counter[REG_MOVES_CANCELLED] == 1,
+                 "move of the hot region cancelled");
+
+    // the barrier at which the move would have been applied
+    for (int i = 0; i < 4; i++) send(region_event(other, tick + 1));
+    send(region_event(other, tick + 2));
+    wait_idle();
+    remap_read(hot);
+    register_read(REG_MOVES_APPLIED);
+    register_read(REG_MOVES_CANCELLED);
+    register_read(REG_SNAPSHOTS_SKIPPED);
+    wait_idle();
+    expect_model(model.remap[hot] == host_entry && model.counter[REG_MOVES_APPLIED] == 0 &&
+                 model.counter[REG_MOVES_CANCELLED] == 1, "host write kept over the cancelled move");
+  endtask
+
   // RATE COUNTS
   task automatic test_rate();
     int rows[$];
@@ -2311,6 +2403,7 @@ module evr_tb;
       "workload":     test_workload();
       "config":       test_config();
       "barrier":      test_barrier();
+      "cancel":       test_cancel();
       "rate":         test_rate();
       "ecc":          test_ecc();
       "backpressure": test_backpressure();

@@ -96,7 +96,7 @@ equivalence of either mutant was proven on the whole design.
 ## Status
 
 Landed: the specification and interface note, the review table, two Murphi protocol models, a Python
-reference model, the full RTL (LANES = 8, frozen), a self-checking testbench of eleven runs with mutants
+reference model, the full RTL (LANES = 8, frozen), a self-checking testbench of twelve runs with mutants
 and coverage in CI, crossing assertions, constraints of the three modes, the flow from synthesis to GDS
 with our own floorplan, pins, grid, scan, a clock tree by floorplan area and a two-round ECO, the hand-off
 views (LEF and Liberty committed under `views/`), integration notes, and our own checks for floorplan,
@@ -110,8 +110,12 @@ Open:
   control and configuration are free. Run by sby directly, each task gave its expected outcome: covers
   reached at steps 7 and 8, induction passed, the ingress FIFO's head-word rule proved in 274 s and 305 s
   (narrow data), and the four planted tasks each failed. A whole `make formal` run (6 min 33 s) gave every
-  expected outcome, `cancel1`'s two covers unreached among them, and `make formal-fault` (17 s) saw all four planted tasks fail. Still open: a bench case that reaches `fill_cancel0` in the full design, and the removal of
-  `cancel1`. Its RTL change stands as `eco/cancel1.patch` (for a copy of `rtl/`), but make does not apply it
+  expected outcome, `cancel1`'s two covers unreached among them, and `make formal-fault` (17 s) saw all four planted tasks fail. The bench run `cancel` (a full queue holds the barrier in C0, a camera reset flushes its opening event, and
+  the host's remap write to the hot region follows) reaches `fill_cancel0` in the full RTL and checks the
+  cancel at the ports; it passed under Verilator run directly, with seeds 1 to 8, and failed with
+  `fill_cancel0` tied low, which the eleven earlier runs did not notice. It has not yet run through
+  sign-off's bench. The specification does not yet say whether a barrier in the ingress register survives a
+  camera reset that drops its opening event (the RTL keeps it). Still open: the removal of `cancel1`. Its RTL change stands as `eco/cancel1.patch` (for a copy of `rtl/`), but make does not apply it
   yet, and no ECO of the routed layout has been made.
 - The ECO's `scan_en` step judges the bound on its own extraction, which put every scan enable path above
   its 0.5 ns margin, while sign-off reads +0.397 ns on one (run 021): the margin is an estimate.
