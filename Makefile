@@ -19,7 +19,10 @@ help:
 	@echo "make place        synthesis, floorplan, grid, scan and placement into build/evr"
 	@echo "make early        signoff --early on the placed database"
 	@echo "make model        the two Murphi protocol models (outside CI)"
-	@echo "make views        clock tree, routing, GDS, ECO and the hand-off views"
+	@echo "make formal       SymbiYosys proofs of the balancer's cancel signals and the ingress head word (outside CI)"
+	@echo "make formal-fault the proofs' planted failures, each of which must fail (outside CI)"
+	@echo "make feco         release 1.0.1's layout with the functional ECO of release 1.1 (build/evr/feco)"
+	@echo "make views        the hand-off views of the final layout"
 	@echo "make signoff      the whole sign-off and the own checks on the final layout"
 	@echo "make ci           what CI runs"
 
@@ -46,8 +49,9 @@ ci:
 	scripts/ci_steps.sh
 
 # SIGN-OFF OF THE FINAL LAYOUT
-# The ECO's copy in build/evr/eco is the final layout.
-FINAL := build/evr/eco
+# The functional ECO's copy in build/evr/feco is the final layout (mk/feco.mk), and the repository's
+# RTL synthesised on its own (build/synth) is the netlist that sign-off's equivalence check compares it with.
+FINAL := build/evr/feco
 
 # Every own check runs even when the sign-off run fails, and the target fails if any of them did.
 SIGNOFF_OUT := build/signoff/evr
@@ -58,8 +62,8 @@ SIGNOFF_CHECKS = "check-scan CHECK_SCAN_NETLIST=$(FINAL)/6_final.odb" \
   "check-views CHECK_SIGNOFF_RUN=$(SIGNOFF_OUT)" \
   check-latency check-reset-x check-reset-handshake check-crossing check-floorplan
 
-signoff: eco views
-	cp build/evr/1_2_yosys.v $(FINAL)/1_2_yosys.v
+signoff: feco views
+	cp build/synth/1_2_yosys.v $(FINAL)/1_2_yosys.v
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D layout=$(FINAL) -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \

@@ -160,3 +160,40 @@ Second review
        after ``st_ready`` rises. Before that, 64 barriers send reports into a full FIFO, and the reports that
        never arrive must match ``REPORTS_DROPPED``.), test=reset (reads that wait at a camera reset are dropped
        and counted)
+
+Cancel signals
+--------------
+
+These two rows are not review findings. They record two balancer signals of release 1.0.1 that looked
+unreachable on reading the RTL, and the proof and run that settled each (see the note Balancer cancel
+signals: proof and functional ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - ``cancel1``: a remap write in C1 to the hot region of a barrier that is taken in C2 cancels the move. A
+       remap write never follows a barrier directly, and a taken barrier leaves the move pending and not yet
+       known, so the term looked unreachable: logic that no test can reach and that serves nothing.
+     - low
+     - Proved never to assert and removed: from the RTL (release 1.1) and, by a functional ECO, from the
+       routed layout of release 1.0.1.
+     - ``make formal`` (task ``cancel_prove``, k-induction; ``cancel_cover_cancel1`` unreached),
+       ``make formal-fault`` (``fault_head`` reaches it once the ingress rule is dropped), sign-off's
+       equivalence check of the ECO layout against the changed RTL
+   * - B2
+     - ``fill_cancel0``: a remap write in C0 to the hot region of a barrier that is taken in C2 cancels the
+       move. No bench run reached it: tied low, all eleven earlier runs still passed.
+     - medium
+     - None needed: it serves the function (reached in the proof model, also with a move that would otherwise
+       be applied), and a bench run now reaches it from the ports.
+     - test=cancel (queue 7 full holds the barrier in C0, a camera reset flushes its opening event, the host's
+       remap write to the hot region follows; ``MOVES_CANCELLED`` 1, ``MOVES_APPLIED`` 0 and the host's entry
+       read back), ``make formal`` (task ``cancel_cover``), ``make formal-fault`` (``fault_fill``,
+       ``fault_fill_ready``)

@@ -21,9 +21,11 @@ formal_check_fail = [ $$status -eq 2 ] && grep -q '^FAIL 2' $$dir/status \
   && grep -q 'summary: *failed assertion' $$dir/logfile.txt \
   && grep -q 'summary: counterexample trace' $$dir/logfile.txt
 
+# The cancel proofs are of release 1.0.1's RTL, the one that still had cancel1 (build/base_rtl,
+# made by mk/flow.mk); the ingress proofs read rtl/, whose ingress the ECO left alone.
 define formal_rule
 .PHONY: formal-$(1)
-formal-$(1):
+formal-$(1): $(if $(filter cancel,$(call formal_file,$(1))),$$(EVR_BASE_RTL_DIR)/.stamp)
 	@mkdir -p $$(FORMAL_RUN)
 	@dir=$$(FORMAL_RUN)/$(1); \
 	cd $$(FORMAL_SRC) && sby -f -j 1 -d $$$$dir $(call formal_file,$(1)).sby $(call formal_task,$(1)) \

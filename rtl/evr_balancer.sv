@@ -18,11 +18,6 @@ module evr_balancer (
   output logic            cancel0,
   input  logic [7:0]      ack_clear,        // ACK_STATE write in C0
 
-  // C1
-  input  logic            c1_remap_write,
-  input  logic [7:0]      c1_region,
-  output logic            cancel1,
-
   // C2
   input  logic            c2_taken,
   input  logic            hot_movable,      // the hot region exists and no host write blocked it
@@ -125,11 +120,10 @@ module evr_balancer (
   // A remap write to the pending region cancels the move. A write that passed C0 before the barrier ahead of it
   // had its hot region is checked when that region is known.
   assign own_cancel0 = c0_remap_write && pending && known && move_valid && c0_region == move_region;
-  assign cancel1 = advance && c2_taken && hot_movable && c1_remap_write && c1_region == hot_region;
-  assign fill_cancel0 = advance && c2_taken && hot_movable && c0_remap_write && c0_region == hot_region && !cancel1;
+  assign fill_cancel0 = advance && c2_taken && hot_movable && c0_remap_write && c0_region == hot_region;
   assign cancel0 = own_cancel0 || fill_cancel0;
 
-  assign pending_after = pending && !release_ready && !release_empty && !cancel0 && !cancel1;
+  assign pending_after = pending && !release_ready && !release_empty && !cancel0;
   assign take = c0_barrier && balance_enable && !pending_after;
   assign skip = c0_barrier && balance_enable && pending_after;
 
@@ -143,7 +137,7 @@ module evr_balancer (
       known <= 1'b0;
       move_valid <= 1'b0;
     end else begin
-      if ((advance && (release_ready || cancel0 || cancel1)) || release_empty) begin
+      if ((advance && (release_ready || cancel0)) || release_empty) begin
         pending <= 1'b0;
       end
       if (advance && c2_taken) begin

@@ -144,7 +144,6 @@ module evr_core
   logic       snapshot_take;
   logic       snapshot_skip;
   logic       cancel0;
-  logic       cancel1;
 
   logic        remap_men;
   logic        remap_wen;
@@ -212,7 +211,6 @@ module evr_core
     if (is_command(c1, OP_RECORD_WRITE)) begin
       c1_out.word = record_code;
     end
-    c1_out.cancelled = c1.cancelled || cancel1;
   end
 
   logic [7:0] c1_region;
@@ -540,9 +538,6 @@ module evr_core
     .take             (snapshot_take),
     .skip             (snapshot_skip),
     .cancel0          (cancel0),
-    .c1_remap_write   (is_command(c1, OP_REMAP_WRITE)),
-    .c1_region        (c1.operand[7:0]),
-    .cancel1          (cancel1),
     .c2_taken         (c2_barrier && c2.taken),
     .hot_movable      (hot_movable),
     .hot_region       (hot_region),

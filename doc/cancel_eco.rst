@@ -1,0 +1,156 @@
+Balancer cancel signals: proof and functional ECO
+==================================================
+
+Two signals of the balancer (``rtl/evr_balancer.sv`` in release 1.0.1) looked unreachable on reading the
+code, and no bench run showed them either way:
+
+- ``cancel1``: a remap write in C1 to the hot region of a barrier that is taken in C2 cancels the move;
+- ``fill_cancel0``: the same with the remap write in C0.
+
+Either one serves the function and a test must reach it, or it is logic that serves nothing. This note
+gives the proofs that settled both, the bench run that reaches the one that serves, and the functional ECO
+that took the other out of the routed layout of release 1.0.1 to make release 1.1.
+
+Proof
+-----
+
+Model
+~~~~~
+
+``formal/cancel.sby`` runs SymbiYosys (Yosys with read_slang, the smtbmc engine with Yices) on
+``formal/evr_core_formal.sv``: the core clock domain (``evr_core`` with its reset synchronizer) of release
+1.0.1's RTL, which ``make`` rebuilds in ``build/base_rtl`` (see Functional ECO). The ports of the harness
+are the core's inputs: the ingress FIFO's head word, valid and flush, the status FIFO's free count, the
+eight channels' ready and acknowledge, the soft reset and the pin reset.
+
+Assumptions, from the interface note's rules for the camera link as the core side sees them through the
+ingress FIFO:
+
+- while the core's logic is in reset or stopped, the FIFO is flushed, and a flushed FIFO shows no word;
+- a head word that is shown and not popped stays, with the same data, until it is popped or the FIFO is
+  flushed by a reset of either domain.
+
+The second rule is not taken on trust: ``formal/ingress.sby`` proves it of the real ingress path
+(``evr_link_in``, ``evr_async_fifo`` with its reset handshakes and pointer synchronizers, both reset
+synchronizers) with the two clocks unrelated except that each has at most two rising edges between two of
+the other's, and reset pins held low for at least eight cycles of their own clock (ABC's PDR engine).
+
+Cuts, and what they leave out:
+
+- The lanes, the crossbar, the queue controls, the configuration block and the SRAM wrappers are black
+  boxes whose outputs are free inputs at every cycle (``--blackboxed-module`` and ``cutpoint -blackbox``).
+  Queue fullness, channel hand-over, the configuration registers (balancing on or off among them) and every
+  SRAM read are therefore any value at any time, which covers every behaviour of the real blocks and more.
+  A cover reached in this model may need states that the real blocks never reach, so each reached cover
+  needs a bench run in the full design (below); an assertion proved here holds for the real blocks too.
+- The ingress proof uses a FIFO of four words in place of the design's depth and leaves scan and BIST
+  out; the narrow task also cuts the data to a few bits.
+
+Properties
+~~~~~~~~~~
+
+- ``cover``: ``fill_cancel0``, and ``fill_cancel0`` followed, before the next snapshot, by a barrier in C0
+  with balancing on at which every term of ``move_ready`` but ``pending`` holds, so that the move would
+  otherwise have been applied there.
+- ``cover_cancel1``: the same two covers for ``cancel1``.
+- ``prove``: ``cancel1`` never asserts, by k-induction at depth 4, with strengthening invariants of the
+  ingress register and the slots behind a barrier (a barrier in C0 that saw no flush has its opening event
+  still at the FIFO's head with a known tick; no remap write follows a barrier directly; a taken barrier in
+  C1 or C2 leaves the move pending and not yet known). It also proves that ``fill_cancel0`` asserts only
+  behind a flush of the ingress FIFO and never with ``move_ready``.
+- Planted failures (``make formal-fault``): the head-word assumption dropped (``fault_head``, which makes
+  ``cancel1`` reachable), ``fill_cancel0`` and its otherwise-ready case written as assertions
+  (``fault_fill``, ``fault_fill_ready``), and a wrong level in the ingress model (``ingress fault``). Each
+  must fail with a counterexample; the make rule fails if one passes.
+
+``make formal`` and ``make formal-fault`` run outside CI, like the protocol models. The rules read sby's
+status and log: a pass must show no failed assertion, an unreached cover must be listed as unreached with
+no reached cover and no failed assertion, and a planted task must end in a failed assertion with a
+counterexample. A time-out, an error or any other outcome fails the target. Each rule was also seen to fail
+on a planted bad input (an assertion that the design can break in a pass task, an unreached cover made
+reachable, a time-out, a planted task without its fault).
+
+Outcome
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Task
+     - Result
+     - Meaning
+   * - ``cancel_prove``
+     - pass (k-induction, depth 4)
+     - ``cancel1`` is low in every reachable state: it is logic that serves nothing
+   * - ``cancel_cover_cancel1``
+     - both covers unreached in 30 cycles
+     - consistent with the proof; the proof, not the bound, settles it
+   * - ``cancel_cover``
+     - both covers reached (steps 7 and 8)
+     - ``fill_cancel0`` serves the function: a remap write to the hot region cancels a move that would
+       otherwise be applied
+   * - ``ingress_prove``, ``ingress_narrow``
+     - pass (PDR)
+     - the head-word assumption holds of the real ingress path
+   * - ``make formal-fault``
+     - all four planted tasks fail with a counterexample
+     - the harness can see what it claims to exclude
+
+Figures and times are those of the runs named in the README (Release 1.1).
+
+Bench run for the reached cover
+-------------------------------
+
+The trace of ``cancel_cover`` needs a barrier that stays in C0 while the ingress FIFO is flushed behind it,
+so that the remap write that follows meets the barrier's hot region in C2. The bench run ``cancel``
+(``tb/evr_tb.sv``, listed in ``design.json``) builds that from the ports: it holds ``ch7_ready`` low with
+events to region 37 (one word each to core 7) until queue 7 is full, steps the channel so that the barrier
+sits in C0, resets the camera domain for 12 cycles, which flushes the barrier's opening event, and then sends
+the host's ``REMAP_WRITE`` to region 37. It checks at the ports that ``MOVES_CANCELLED`` is 1 and
+``MOVES_APPLIED`` is 0, the ``ACK_STATE`` word, and that a ``REMAP_READ`` returns the host's entry, not the
+move's. With ``fill_cancel0`` tied low the run fails (5 errors) while the eleven other runs pass, so it is
+the only run that sees the signal.
+
+The specification does not say whether a barrier in the ingress register survives a camera reset that drops
+its opening event. The RTL keeps it, and ``TICK`` then reports a tick with no routed event; the bench's
+model follows the RTL. This is listed as open in the README.
+
+Functional ECO
+--------------
+
+``cancel1`` and every term that only it fed were removed from the RTL (``eco/cancel1.patch`` is the change,
+``rtl/`` holds the result). Release 1.1's layout is release 1.0.1's routed layout with that change applied
+as an ECO, every other cell and wire left where it was.
+
+How make builds it
+~~~~~~~~~~~~~~~~~~
+
+1. ``build/base_rtl``: ``rtl/`` with ``eco/cancel1.patch`` taken back out, checked file by file against
+   ``eco/base_rtl.sha256``, the digests of release 1.0.1's RTL (``make base-rtl-sums`` writes them from the
+   release commit in the repository's history; ``make base-rtl-fault`` shows that a one-line difference is
+   rejected).
+2. ``build/evr``: release 1.0.1's flow from that RTL, from synthesis through the two-round timing ECO
+   (``build/evr/eco``, the released layout).
+3. ``build/synth``: the repository's RTL synthesised alone with the same settings (``make synth-new``).
+4. ``eco/functional_patch.py`` (OpenROAD's Python) reads the released database and the new netlist. Both
+   share their registers, macros and ports by name. It builds one and-inverter graph of both, with those
+   shared signals as its inputs, and hands ABC (``fraig``, SAT sweeping) one miter output for each endpoint
+   (register data pin, clock-gate enable, macro input, output port) and one for each net of the new netlist
+   whose simulated value equals that of a net of the database, or its complement. An endpoint that ABC does
+   not prove equal is changed. Its fan-in cone is copied from the new netlist down to nets proven equal to a
+   net of the database, which are reused (through a new inverter where the proof is of the complement); the
+   synthesised netlist's buffers are not copied. The endpoint's pin moves to the copy, and the cells of the
+   database that then drive nothing are removed, back to the first cell that still has a load. The script
+   writes the odb edits as a Tcl file and a summary.
+5. ``flow/scripts/functional_eco.tcl``, step ``patch``: reads the released database, removes the filler
+   cells, starts incremental global routing, applies the edits, legalises the new cells with every other
+   cell locked, removes the wires of every net that the edits touched, routes those nets (global, detailed,
+   antenna repair), puts the fill back and writes the database; the flow's report and stream steps make its
+   ``6_final.odb`` and GDS.
+6. The ECO's extraction (``flow/scripts/eco.tcl``, step ``extract``) of that layout, then step ``repair`` of
+   ``functional_eco.tcl``: timing repair with those parasitics, with the same rule (unchanged cells locked,
+   only the nets of new, resized or moved cells routed again). ``build/evr/feco`` is the final layout.
+
+Sign-off judges ``build/evr/feco`` against ``build/synth/1_2_yosys.v`` (its equivalence check) and against
+the released layout (``[frozen]`` in ``signoff/evr.toml``).

@@ -104,19 +104,12 @@ scan, latency, four-state reset, reset handshake, netlist BIST, clock, current d
 
 Open:
 
-- The balancer's two cancel signals. SymbiYosys proofs in `formal/` (run by `make formal`, planted failures
-  by `make formal-fault`, both outside CI) show that `cancel1` never asserts (k-induction) and reach
-  `fill_cancel0`, also with a move that would otherwise be applied, in a model whose lanes, crossbar, queue
-  control and configuration are free. Run by sby directly, each task gave its expected outcome: covers
-  reached at steps 7 and 8, induction passed, the ingress FIFO's head-word rule proved in 274 s and 305 s
-  (narrow data), and the four planted tasks each failed. A whole `make formal` run (6 min 33 s) gave every
-  expected outcome, `cancel1`'s two covers unreached among them, and `make formal-fault` (17 s) saw all four planted tasks fail. The bench run `cancel` (a full queue holds the barrier in C0, a camera reset flushes its opening event, and
-  the host's remap write to the hot region follows) reaches `fill_cancel0` in the full RTL and checks the
-  cancel at the ports; it passed under Verilator run directly, with seeds 1 to 8, and failed with
-  `fill_cancel0` tied low, which the eleven earlier runs did not notice. It has not yet run through
-  sign-off's bench. The specification does not yet say whether a barrier in the ingress register survives a
-  camera reset that drops its opening event (the RTL keeps it). Still open: the removal of `cancel1`. Its RTL change stands as `eco/cancel1.patch` (for a copy of `rtl/`), but make does not apply it
-  yet, and no ECO of the routed layout has been made.
+- Release 1.1 (the balancer's cancel signals, note Balancer cancel signals: proof and functional ECO):
+  `cancel1` is proved never to assert and is removed from `rtl/`; `fill_cancel0` is reached and stays,
+  with the bench run `cancel`. The layout is release 1.0.1's with a functional ECO (`make feco`). Its
+  sign-off and the clean-checkout release run are not yet recorded.
+- The specification does not say whether a barrier in the ingress register survives a camera reset that
+  drops its opening event (the RTL keeps it; `TICK` then reports a tick with no routed event).
 - The ECO's `scan_en` step judges the bound on its own extraction, which put every scan enable path above
   its 0.5 ns margin, while sign-off reads +0.397 ns on one (run 021): the margin is an estimate.
 - Sign-off's mutant draw leaves two survivors, 6 and 16, which change no port's sequence (Verification).
