@@ -70,3 +70,12 @@ signoff: feco views
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# FROZEN CELLS
+# signoff/evr_frozen.toml lists the cells that the functional ECO removed from release 1.0.1's layout,
+# for sign-off's frozen check; it is committed, and this target writes it again from the ECO's summary.
+.PHONY: frozen-except
+frozen-except: feco
+	openroad -python -exit eco/frozen_except.py --start build/evr/eco/6_final.odb \
+	  --summary build/evr/feco/patch.json --changes build/evr/feco/feco_repair_cells.txt \
+	  --output signoff/evr_frozen.toml

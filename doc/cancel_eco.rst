@@ -139,8 +139,7 @@ How make builds it
    (register data pin, clock-gate enable, macro input, output port) and one for each net of the new netlist
    whose simulated value equals that of a net of the database, or its complement. An endpoint that ABC does
    not prove equal is changed. Its fan-in cone is copied from the new netlist down to nets proven equal to a
-   net of the database, which are reused (through a new inverter where the proof is of the complement); the
-   synthesised netlist's buffers are not copied. The endpoint's pin moves to the copy, and the cells of the
+   net of the database, which are reused (through a new inverter where the proof is of the complement). The endpoint's pin moves to the copy, and the cells of the
    database that then drive nothing are removed, back to the first cell that still has a load. The script
    writes the odb edits as a Tcl file and a summary.
 5. ``flow/scripts/functional_eco.tcl``, step ``patch``: reads the released database, removes the filler
@@ -149,8 +148,13 @@ How make builds it
    antenna repair), puts the fill back and writes the database; the flow's report and stream steps make its
    ``6_final.odb`` and GDS.
 6. The ECO's extraction (``flow/scripts/eco.tcl``, step ``extract``) of that layout, then step ``repair`` of
-   ``functional_eco.tcl``: timing repair with those parasitics, with the same rule (unchanged cells locked,
-   only the nets of new, resized or moved cells routed again). ``build/evr/feco`` is the final layout.
+   ``functional_eco.tcl``: timing repair with those parasitics, in which every released cell is held (don't
+   touch) so that only the patch's cells are sized and buffered; new cells are legalised with the others
+   locked, and the nets of new, resized or moved cells are routed again, with the wide-rule clock nets as
+   a whole as in the release's own ECO rounds (without them the detailed router left clock pins unvisited,
+   DRT-0206, in a trial of this step). ``build/evr/feco`` is the final layout.
 
 Sign-off judges ``build/evr/feco`` against ``build/synth/1_2_yosys.v`` (its equivalence check) and against
-the released layout (``[frozen]`` in ``signoff/evr.toml``).
+the released layout (``[frozen]``, in ``signoff/evr_frozen.toml``, which ``make frozen-except`` writes from
+the patch's summary: ports, pins, outline, clock tree and the placement of every released cell but the
+removed ones are kept).

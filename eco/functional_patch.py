@@ -556,14 +556,6 @@ def main():
                 continue
             name, pin = new.drivers[current]
             master, pins = new.cells[name]
-            if library[master]["functions"].get(pin) == "A" and "A" in pins:
-                # The synthesised netlist's buffers are not copied: the ECO's timing repair sizes the copy.
-                if pins["A"] not in mapped:
-                    stack.append(pins["A"])
-                    continue
-                mapped[current] = mapped[pins["A"]]
-                stack.pop()
-                continue
             inputs = [n for p, n in pins.items() if library[master]["pins"].get(p) == "input"]
             missing = [n for n in inputs if n not in mapped]
             if missing:

@@ -69,10 +69,22 @@ if { $::env(EVR_FECO_STEP) eq "patch" } {
   }
   puts "eco: patch: $emptied nets left without pins removed"
 } else {
+  # Only the patch's cells (named eco1_ by eco/functional_patch.py) may be resized; every released cell
+  # is held, so the repair buffers and sizes the new logic and leaves the release's cells as they were.
+  set held {}
+  foreach inst [$block getInsts] {
+    if { ![string match eco1_* [$inst getName]] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
   repair_design_helper
   repair_timing_helper -setup -skip_buffer_removal
   repair_timing_helper -hold -skip_buffer_removal
   repair_design_helper
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized, so routed cells stay.
@@ -96,6 +108,7 @@ foreach inst $locked {
 set added 0
 set resized 0
 set moved 0
+set cells [open $eco/feco_$::env(EVR_FECO_STEP)_cells.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] } {
@@ -105,11 +118,14 @@ foreach inst [$block getInsts] {
     }
     if { $master ne [[$inst getMaster] getName] } {
       incr resized
+      puts $cells "resized $name"
     } else {
       incr moved
+      puts $cells "moved $name"
     }
   } else {
     incr added
+    puts $cells "added $name"
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -118,14 +134,28 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Filler cells are taken out for the legalisation and put back afterwards, so they are not counted.
 set removed 0
 dict for {name value} $before {
-  if { [$block findInst $name] eq "NULL" } {
+  if { [$block findInst $name] eq "NULL" && [lindex $value 1] ni $::env(FILL_CELLS) } {
     incr removed
+    puts $cells "removed $name"
   }
 }
+close $cells
 puts "eco: $::env(EVR_FECO_STEP): $added cells added, $removed removed, $resized resized, $moved moved,\
   [dict size $touched] nets to route again"
+# In the repair step, the wide-rule clock nets are routed again as a whole, as in the release's own ECO
+# rounds: without them, the detailed router left clock nets that the repair never touched with pins
+# not visited (DRT-0206) on this layout. The patch step routes only the nets that it touched.
+if { $::env(EVR_FECO_STEP) eq "repair" && [dict size $touched] } {
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "eco: repair: [dict size $touched] nets with the wide-rule clock nets"
+}
 set handle [open $eco/feco_$::env(EVR_FECO_STEP)_nets.txt w]
 dict for {name net} $touched {
   puts $handle $name

@@ -165,12 +165,15 @@ floorplan and the port budgets, and `doc/integration.rst` is the note for the ch
 
 ## RTL freeze
 
-The RTL is frozen at commit 8b6f94e, the last change to its logic. Release 1.0.1 changed only comments in
-`rtl/` (the FIFO's reset clear), and its synthesized netlist equals release 1.0's once the source line
-attributes are set aside (run 024). Its netlist fixed the outline at 53%
-starting utilization: core 2386.56 x 1591.38 um, die 2406.72 x 1614.06 um, 1.500:1 (`make -f mk/flow.mk
-outline`, see Floorplan and power grid, Outline). A later RTL change needs a reason from a report, a review
-finding or a failing test.
+The RTL was frozen at commit 8b6f94e. Release 1.0.1 changed only comments in `rtl/` (the FIFO's reset
+clear), and its synthesized netlist equals release 1.0's once the source line attributes are set aside (run
+024). Release 1.1 makes the one change to the logic since then: `cancel1` and the terms that only it fed are
+removed from `evr_balancer` and `evr_core` (`eco/cancel1.patch`), because the k-induction proof of
+`make formal` (task `cancel_prove`, note Balancer cancel signals: proof and functional ECO) shows that it
+never asserts. The layout follows by a functional ECO of release 1.0.1's, so the outline fixed at the freeze
+stands: 53% starting utilization, core 2386.56 x 1591.38 um, die 2406.72 x 1614.06 um, 1.500:1 (`make -f
+mk/flow.mk outline`, see Floorplan and power grid, Outline). A later RTL change needs a reason from a report,
+a review finding, a proof or a failing test.
 
 ## Using it
 
