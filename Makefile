@@ -60,7 +60,7 @@ SIGNOFF_CHECKS = "check-scan CHECK_SCAN_NETLIST=$(FINAL)/6_final.odb" \
   "check-clock CHECK_SIGNOFF_RUN=$(SIGNOFF_OUT)" \
   "check-current-density CHECK_SIGNOFF_RUN=$(SIGNOFF_OUT)" \
   "check-views CHECK_SIGNOFF_RUN=$(SIGNOFF_OUT)" \
-  check-latency check-reset-x check-reset-handshake check-crossing check-floorplan
+  check-latency check-reset-x check-reset-handshake check-crossing check-floorplan check-feco-placement
 
 signoff: feco views
 	cp build/synth/1_2_yosys.v $(FINAL)/1_2_yosys.v
@@ -71,11 +71,18 @@ signoff: feco views
 	done; \
 	exit $$status
 
-# FROZEN CELLS
-# signoff/evr_frozen.toml lists the cells that the functional ECO removed from release 1.0.1's layout,
-# for sign-off's frozen check; it is committed, and this target writes it again from the ECO's summary.
-.PHONY: frozen-except
-frozen-except: feco
+# PATCH STEP PLACEMENT
+# Sign-off's frozen check, with placement kept, on the functional ECO's patch step (build/evr/feco/patched):
+# every cell of release 1.0.1 but the removed ones must keep its place there. The section is generated from
+# the patch's summary into the build folder.
+FECO_PATCH_CONFIG := build/evr/feco/evr_patch.toml
+.PHONY: check-feco-placement
+check-feco-placement:
 	openroad -python -exit eco/frozen_except.py --start build/evr/eco/6_final.odb \
-	  --summary build/evr/feco/patch.json --changes build/evr/feco/feco_repair_cells.txt \
-	  --output signoff/evr_frozen.toml
+	  --summary build/evr/feco/patch.json --output build/evr/feco/frozen_patch.toml
+	sed 's|"signoff/evr_frozen.toml"|"build/evr/feco/frozen_patch.toml"|' $(CONFIG) > $(FECO_PATCH_CONFIG)
+	grep -q 'build/evr/feco/frozen_patch.toml' $(FECO_PATCH_CONFIG)
+	$(SIGNOFF) run $(FECO_PATCH_CONFIG) --only frozen -D layout=build/evr/feco/patched -j 4 \
+	  --out build/signoff/feco_patch > build/evr/feco/check-feco-placement.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR) +frozen|^ +(fail|error|note)' build/evr/feco/check-feco-placement.log; \
+	  grep -q '^PASS  frozen' build/evr/feco/check-feco-placement.log || exit 1

@@ -69,22 +69,13 @@ if { $::env(EVR_FECO_STEP) eq "patch" } {
   }
   puts "eco: patch: $emptied nets left without pins removed"
 } else {
-  # Only the patch's cells (named eco1_ by eco/functional_patch.py) may be resized; every released cell
-  # is held, so the repair buffers and sizes the new logic and leaves the release's cells as they were.
-  set held {}
-  foreach inst [$block getInsts] {
-    if { ![string match eco1_* [$inst getName]] && ![$inst isDoNotTouch] } {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
+  # A timing round like the release's own ECO rounds: the resizer may size released cells too (holding
+  # them stops its buffering, RSZ-3006, since every net has released loads), and those that no longer fit
+  # are legalised with the new cells. Both steps list what they changed (feco_STEP_cells.txt).
   repair_design_helper
   repair_timing_helper -setup -skip_buffer_removal
   repair_timing_helper -hold -skip_buffer_removal
   repair_design_helper
-  foreach inst $held {
-    $inst setDoNotTouch 0
-  }
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized, so routed cells stay.
