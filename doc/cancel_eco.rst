@@ -158,3 +158,11 @@ Sign-off judges ``build/evr/feco`` against ``build/synth/1_2_yosys.v`` (its equi
 the released layout (``[frozen]``, in ``signoff/evr_frozen.toml``, which ``make frozen-except`` writes from
 the patch's summary: ports, pins, outline, clock tree and the placement of every released cell but the
 removed ones are kept).
+
+Status
+~~~~~~
+
+The proof and the RTL change are done, and the ECO layout passes sign-off's equivalence check against the
+resynthesised RTL, but it misses setup at slow by 1.446 ns on the ``need`` registers (run 026). Release 1.1
+is therefore not signed off, and release 1.0.1 stays the signed-off layout; run 026 gives the attempts, what
+limits them and the next step.

@@ -32,4 +32,5 @@ run  change                                 stage  WNS func/shift/bist (ns)  TNS
 022  release 1.0, clean checkout           final  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
 023  views: derated arcs, tap supply pins  views  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
 025  release 1.0.1, clean checkout         final  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
+026  release 1.1 functional ECO (B)       final  -1.45 / n/r / -1.45     -22.23         +0.10      0         n/r  n/r         n/r
 ===  =====================================  =====  ========================  =============  =========  ========  ===  ==========  ===========

@@ -100,14 +100,21 @@ reference model, the full RTL (LANES = 8, frozen), a self-checking testbench of 
 and coverage in CI, crossing assertions, constraints of the three modes, the flow from synthesis to GDS
 with our own floorplan, pins, grid, scan, a clock tree by floorplan area and a two-round ECO, the hand-off
 views (LEF and Liberty committed under `views/`), integration notes, and our own checks for floorplan,
-scan, latency, four-state reset, reset handshake, netlist BIST, clock, current density, views and crossings.
+scan, latency, four-state reset, reset handshake, netlist BIST, clock, current density, views and crossings;
+SymbiYosys proofs of the balancer's cancel signals (`make formal`) and the functional ECO of release 1.1
+(`make feco`, not yet signed off).
 
 Open:
 
-- Release 1.1 (the balancer's cancel signals, note Balancer cancel signals: proof and functional ECO):
-  `cancel1` is proved never to assert and is removed from `rtl/`; `fill_cancel0` is reached and stays,
-  with the bench run `cancel`. The layout is release 1.0.1's with a functional ECO (`make feco`). Its
-  sign-off and the clean-checkout release run are not yet recorded.
+- Release 1.1 is not signed off. The proof settled both cancel signals: `cancel1` never asserts (k-induction,
+  `make formal`) and is removed from `rtl/`; `fill_cancel0` is reached and stays, with the bench run `cancel`
+  (run 026, note Balancer cancel signals: proof and functional ECO). The bench, mutants and coverage pass on
+  the changed RTL. `make feco` applies the change to release 1.0.1's routed layout as a functional ECO (87
+  changed endpoints, 550 cells removed, 706 added), and sign-off's equivalence check passes on it, but setup
+  at slow misses by 1.446 ns on the copied `need` update cone (run 026, attempt B; attempt A missed by 1.745
+  ns in the flow's report). `signoff/pending` lists slack and the views' rebuilt check, so `make signoff`
+  ends in SIGNOFF OPEN; release 1.0.1 stays the signed-off layout. What limits it and the next attempt are in
+  run 026.
 - The specification does not say whether a barrier in the ingress register survives a camera reset that
   drops its opening event (the RTL keeps it; `TICK` then reports a tick with no routed event).
 - The ECO's `scan_en` step judges the bound on its own extraction, which put every scan enable path above
@@ -187,8 +194,13 @@ the floorplan and the port budgets, and `make views-commit` copies the LEF and t
 
 Other targets: `make bench` (testbench on the RTL), `make place` (synthesis to placement in `build/evr`),
 `make early` (constraint checks on the placed database), `make model` (the protocol models, outside CI),
-and `make signoff`, which builds the layout from the committed files through the ECO and the hand-off
-views (about two hours on 6 to 8 threads, run 022), runs `signoff run` on it and then every own check.
+and `make signoff`, which builds the layout from the committed files and the hand-off views, runs `signoff
+run` on it and then every own check. Release 1.1's layout is built in four parts: `build/base_rtl` is
+release 1.0.1's RTL, made from `rtl/` by taking `eco/cancel1.patch` back out and checked against the
+release's digests in `eco/base_rtl.sha256`; `build/evr` is release 1.0.1's layout built from it, through its
+two-round timing ECO (about 1 h 45 min on 6 to 8 threads); `build/synth` is `rtl/` synthesised alone; and
+`make feco` applies the functional ECO to the released layout into `build/evr/feco`, the final layout (about
+45 minutes).
 A stage runs again only when the content of its inputs changes.
 
 Tools the project needs: the `signoff` command, which is the project's sign-off and the only judge of it
