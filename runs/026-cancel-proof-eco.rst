@@ -55,17 +55,25 @@ Clean clone of cffcef2
 
 A clone with an empty build folder and an empty home folder ran ``make eco`` (release 1.0.1's layout from the
 rebuilt RTL) at commit 389a7b4 and then, at cffcef2 (which changed only the ECO's files and documents;
-every release 1.0.1 stage reported its inputs unchanged), ``make signoff`` (22:00 to about 23:30). The ECO
-layout's sign-off:
+every release 1.0.1 stage reported its inputs unchanged), ``make signoff`` (22:00 to 23:38). The ECO
+layout's sign-off ended ``SIGNOFF FAIL evr: 29 passed; failed: slack, rebuilt, record; not applicable:
+levels, faults``:
 
 - passed: equiv 6 of 6 (the layout against the resynthesised RTL), frozen 5 of 5 (ports, pins, pin order,
   outline and clock tree of release 1.0.1), rtl, gatesim, bench, coverage, mutants, structure, crossings,
   placement, routing, antenna, grid, power, ir, electrical, clocks, corners, parasitics, sdc, constrained,
-  exceptions, macros, LVS 13 of 13;
+  exceptions, macros, goals, LVS 13 of 13, DRC 3 of 3 (density not checked, SRAMs black boxes);
 - failed: slack, 61 of 63: setup at slow misses by 1.446 ns in func and bist, 61 of 12,420 endpoints, 22.23 ns
   in all, all on ``need`` registers, from ``need[32]`` to ``need[15]``; rebuilt, 1 of 7, since the views of the
   new layout differ from release 1.0.1's committed ones (they were not recommitted, the layout not being
-  signed off).
+  signed off); record, 17 of 19: setup slack and wire length (2.975e6 um against 2.886e6, +3.1%, the
+  timing round having rerouted the wide-rule clock nets) are outside the recorded figures.
+- Own checks on the ECO layout, all passed: scan (8 of 8 chains, 5,145 flops), BIST (5,139 cycles, stuck bit
+  caught), clock (2.462 / 0.398 ns slow, 1.047 / 0.185 ns fast), current density (63.4%, 8.30 mV), views (0
+  faults), latency (8 and 8), reset-x (0), reset handshake (972 steps, 648 glitched, 0 errors), crossings (12
+  of 12 runs, ``test=cancel`` among them), floorplan, and ``check-feco-placement``: sign-off's frozen check
+  with placement kept passed 7 of 7 on the patch step's layout, every released cell in its place but the
+  550 removed ones. ``make signoff`` exited 2, because the sign-off run failed.
 
 Figures, release 1.0.1 (rebuilt) against the ECO layout of B. Slow setup is sign-off's for both; the rest is
 the flow's final report of each layout, the same measure on both sides:
@@ -82,10 +90,11 @@ cells removed / added       n/a                   550 / 706, then 12
 nets rerouted               n/a                   1,345 (patch), 1,560 (timing round)
 ==========================  ====================  ======================
 
-Cell area and power of the ECO layout are in the clone's sign-off report; they were not copied here before
-this record was written.
+Sign-off's other figures: hold +0.098 ns against +0.100 ns (fast), cell area 709,498 um2 against 712,384
+um2, power 132.99 mW against 133.05 mW, synthesised cells 35,572 against 35,467, placed cells 42,120 against
+42,321, static drop 0.554% against 0.553%.
 
-``--release`` was not run: the layout is not signed off.
+``--release`` was started after it and stopped: the layout is not signed off.
 
 What limits it
 --------------
