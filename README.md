@@ -113,7 +113,7 @@ Open:
   changed endpoints, 550 cells removed, 706 added), and sign-off's equivalence check passes on it, but setup
   at slow misses by 1.446 ns on the copied `need` update cone (run 026, attempt B; attempt A missed by 1.745
   ns in the flow's report). `signoff/pending` lists slack, the views' rebuilt check and the record check, so
-  `make signoff` ends in SIGNOFF OPEN (run 026's clean clone, before those rows, ended in SIGNOFF FAIL with
+  `make signoff` should end in SIGNOFF OPEN, which has not been run yet (run 026's clean clone, before those rows, ended in SIGNOFF FAIL with
   only these three failing, DRC and LVS clean and every own check passing); release 1.0.1 stays the signed-off layout. What limits it and the next attempt are in
   run 026.
 - The specification does not say whether a barrier in the ingress register survives a camera reset that
