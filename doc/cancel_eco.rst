@@ -136,28 +136,41 @@ How make builds it
 4. ``eco/functional_patch.py`` (OpenROAD's Python) reads the released database and the new netlist. Both
    share their registers, macros and ports by name. It builds one and-inverter graph of both, with those
    shared signals as its inputs, and hands ABC (``fraig``, SAT sweeping) one miter output for each endpoint
-   (register data pin, clock-gate enable, macro input, output port) and one for each net of the new netlist
-   whose simulated value equals that of a net of the database, or its complement. An endpoint that ABC does
-   not prove equal is changed. Its fan-in cone is copied from the new netlist down to nets proven equal to a
-   net of the database, which are reused (through a new inverter where the proof is of the complement). The endpoint's pin moves to the copy, and the cells of the
-   database that then drive nothing are removed, back to the first cell that still has a load. The script
-   writes the odb edits as a Tcl file and a summary.
+   (register data pin, clock-gate enable, macro input, output port). An endpoint that ABC does not prove
+   equal is changed. The patch is then found in one of two ways:
+
+   - *A constant at one net* (the method that release 1.1 uses). The change holds a signal of the old RTL at
+     0, so some net of the released netlist, held at a constant, should give the new function. Every net in
+     the fan-in of all the changed endpoints is a candidate at 0 and at 1. Random simulation of its fan-out
+     screens and orders them (by the number of cells that the constant leaves driving nothing); the screen is
+     weak here, since the ``cancel1`` term needs five conditions and an 8-bit compare to hold and random
+     values seldom give it, so ABC's proof decides. The first candidate that ABC proves equal at every
+     compared endpoint in its fan-out is taken. Its loads move to tie cells (one for each load, placed at
+     the load), and the cells that then drive nothing are removed, back to the first cell that still has a
+     load. ``make feco-fault`` shows the proof rejecting the chosen net at the opposite constant.
+   - *Copied cones* (where no such net exists). Each changed endpoint's fan-in cone is copied from the new
+     netlist down to nets proven equal to a net of the database, which are reused. This was the method of
+     the two attempts that missed timing (run 026).
+
+   The script writes the odb edits as a Tcl file and a summary.
 5. ``flow/scripts/functional_eco.tcl``, step ``patch``: reads the released database, removes the filler
    cells, starts incremental global routing, applies the edits, legalises the new cells with every other
    cell locked, removes the wires of every net that the edits touched, routes those nets (global, detailed,
    antenna repair), puts the fill back and writes the database; the flow's report and stream steps make its
    ``6_final.odb`` and GDS.
 6. The ECO's extraction (``flow/scripts/eco.tcl``, step ``extract``) of that layout, then step ``repair`` of
-   ``functional_eco.tcl``: timing repair with those parasitics, in which every released cell is held (don't
-   touch) so that only the patch's cells are sized and buffered; new cells are legalised with the others
-   locked, and the nets of new, resized or moved cells are routed again, with the wide-rule clock nets as
-   a whole as in the release's own ECO rounds (without them the detailed router left clock pins unvisited,
-   DRT-0206, in a trial of this step). ``build/evr/feco`` is the final layout.
+   ``functional_eco.tcl``. Where the patched layout meets setup and hold at every corner and breaks no slew
+   or capacitance limit, the step writes it unchanged. Otherwise it is a timing round like the release's
+   own ECO rounds: the resizer may size released cells too (holding them stopped its buffering, RSZ-3006,
+   in a trial), cells that no longer fit are legalised with the others locked, and the nets of new, resized
+   or moved cells are routed again, with the wide-rule clock nets as a whole (without them the detailed
+   router left clock pins unvisited, DRT-0206, in a trial). ``build/evr/feco`` is the final layout.
 
 Sign-off judges ``build/evr/feco`` against ``build/synth/1_2_yosys.v`` (its equivalence check) and against
-the released layout (``[frozen]``, in ``signoff/evr_frozen.toml``, which ``make frozen-except`` writes from
-the patch's summary: ports, pins, outline, clock tree and the placement of every released cell but the
-removed ones are kept).
+the released layout (``[frozen]``, in ``signoff/evr_frozen.toml``: ports, pins, pin order, outline and clock
+tree kept). ``make check-feco-placement``, part of ``make signoff``, runs the same frozen check with
+placement kept on the patch step's layout, with the removed cells excepted (the section is generated from
+the patch's summary into the build folder): every other released cell must keep its place.
 
 Status
 ~~~~~~

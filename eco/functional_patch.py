@@ -3,16 +3,23 @@
 
 Run with 'openroad -python'. The routed database (the released layout) and the netlist of the changed
 RTL share their registers, macros and ports by name. Both are simulated with the same random values
-on those boundary signals, bit-parallel over WIDTH patterns. An endpoint (a register's data pin, a
-clock gate's enable, a macro input or an output port) whose value in the new netlist differs from
-its value in the database is changed. Its fan-in cone is copied from the new netlist, down to nets
-whose values equal a net of the database, which are reused. The endpoint's pin is moved to the copy,
-and cells of the database that then drive nothing are swept.
+on those boundary signals, bit-parallel over WIDTH patterns, and built into one and-inverter graph. An
+endpoint (a register's data pin, a clock gate's enable, a macro input or an output port) that ABC's SAT
+sweeping does not prove equal in the two is changed.
 
-The simulation finds the changed endpoints and the reusable nets; it proves nothing. Sign-off's
-equivalence check of the patched layout against the resynthesised netlist is the proof.
+The patch is then found in one of two ways:
+- constant (the default): a net of the database in the fan-in of every changed endpoint that, held at 0 or
+  1, makes every endpoint equal to the new netlist's. Candidates are screened by simulation of their
+  fan-out and the chosen one is proven by ABC. Its loads move to tie cells, and the cells that then drive
+  nothing are swept. This is the patch for a change that holds a signal of the old RTL at a constant.
+- cones (where no such net exists, or with --method cones): each changed endpoint's fan-in cone is copied
+  from the new netlist, down to nets whose values equal a net of the database, which are reused. The
+  endpoint's pin is moved to the copy, and cells of the database that then drive nothing are swept.
 
-Writes a Tcl script of odb edits (sourced by eco/functional.tcl between the incremental global
+Sign-off's equivalence check of the patched layout against the resynthesised netlist is the proof of the
+whole.
+
+Writes a Tcl script of odb edits (sourced by flow/scripts/functional_eco.tcl between the incremental global
 route's start and end) and a summary.
 """
 import argparse
@@ -242,11 +249,13 @@ def boundary_key(netlist, library, net):
     return None
 
 
-def simulate(netlist, library, values_of, mask, zero=0):
-    """Value of every net: bit-parallel integers, or AIG literals (mask and zero the constants)."""
+def simulate(netlist, library, values_of, mask, zero=0, forced=None):
+    """Value of every net: bit-parallel integers, or AIG literals (mask and zero the constants).
+    FORCED maps nets to values that replace their drivers' (a rectification point held constant)."""
     value = dict()
     for net, constant in netlist.constants.items():
         value[net] = mask if constant else zero
+    value.update(forced or {})
     compiled = {}
 
     def evaluate(start):
@@ -391,6 +400,99 @@ def prove_equal(pairs, work, abc, conflicts, graph):
     return [literal == 0 for literal in swept]
 
 
+
+# RECTIFICATION BY A CONSTANT
+def fanin_cone(netlist, library, start):
+    """Nets that a combinational cell drives in the fan-in of START, START included."""
+    seen = {start}
+    stack = [start]
+    while stack:
+        net = stack.pop()
+        if boundary_key(netlist, library, net) is not None or net not in netlist.drivers:
+            continue
+        name, _ = netlist.drivers[net]
+        master, pins = netlist.cells[name]
+        for pin, input_net in pins.items():
+            if library[master]["pins"].get(pin) == "input" and input_net not in seen:
+                seen.add(input_net)
+                stack.append(input_net)
+    return {net for net in seen if net in netlist.drivers and boundary_key(netlist, library, net) is None}
+
+
+def fanout_cone(netlist, library, start):
+    """START and the nets of combinational cells in its fan-out, up to registers, macros and ports."""
+    seen = {start}
+    stack = [start]
+    while stack:
+        net = stack.pop()
+        for name, _ in netlist.loads.get(net, []):
+            master, pins = netlist.cells[name]
+            cell = library.get(master)
+            if cell is None or cell["sequential"] or not cell["functions"]:
+                continue
+            for pin, output_net in pins.items():
+                if pin in cell["functions"] and output_net not in seen:
+                    seen.add(output_net)
+                    stack.append(output_net)
+    return seen
+
+
+def resimulate(netlist, library, base, forced, cone, mask):
+    """Values of the nets in CONE with FORCED held, every other net at its BASE value."""
+    value = dict(forced)
+    compiled = {}
+    for start in cone:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in value:
+                stack.pop()
+                continue
+            if net not in cone:
+                value[net] = base[net]
+                stack.pop()
+                continue
+            name, pin = netlist.drivers[net]
+            master, pins = netlist.cells[name]
+            expression = library[master]["functions"][pin]
+            needed = re.findall(r"[A-Za-z_][A-Za-z0-9_]*", expression)
+            missing = [pins[p] for p in needed if pins.get(p) is not None and pins[p] not in value]
+            if missing:
+                stack.extend(missing)
+                continue
+            code = compiled.setdefault(expression, compile_function(expression))
+            inputs = {p: value[pins[p]] if pins.get(p) is not None else 0 for p in needed}
+            value[net] = eval(code, {"M": mask, "Z": 0}, {"v": inputs})
+            stack.pop()
+    return value
+
+
+def sweep_size(netlist, library, start):
+    """How many combinational cells drive nothing once every load of START has moved (diodes aside)."""
+    removed = set()
+    work = [start]
+    dropped = {start: len(netlist.loads.get(start, []))}
+    while work:
+        net = work.pop()
+        real = [l for l in netlist.loads.get(net, []) if netlist.cells[l[0]][0] != "sg13g2_antennanp"
+                and l[0] not in removed]
+        if net != start and real:
+            continue
+        driver = netlist.drivers.get(net)
+        if driver is None or boundary_key(netlist, library, net) is not None or driver[0] in removed:
+            continue
+        name = driver[0]
+        master, pins = netlist.cells[name]
+        outputs = [n for p, n in pins.items() if library[master]["pins"].get(p) == "output"]
+        if any(n != start and [l for l in netlist.loads.get(n, []) if l[0] not in removed
+                               and netlist.cells[l[0]][0] != "sg13g2_antennanp"] for n in outputs):
+            continue
+        removed.add(name)
+        for pin, n in pins.items():
+            if library[master]["pins"].get(pin) == "input":
+                work.append(n)
+    return len(removed)
+
 # ENDPOINTS
 def endpoints(netlist, library):
     """(kind, name) -> net for every register, latch, clock gate and macro input and every output port."""
@@ -421,6 +523,12 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--inverter", default="sg13g2_inv_1")
+    parser.add_argument("--method", choices=["constant", "cones"], default="constant",
+                        help="constant: hold one net of the database at a constant where that suffices")
+    parser.add_argument("--plant-opposite", action="store_true",
+                        help="planted fault: prove the best constant points at the wrong value; each must be rejected")
+    parser.add_argument("--tie-low", nargs=2, default=["sg13g2_tielo", "L_LO"])
+    parser.add_argument("--tie-high", nargs=2, default=["sg13g2_tiehi", "L_HI"])
     parser.add_argument("--inserted-ports", nargs="*", default=["scan_out*"],
                         help="output ports that scan rewired after synthesis; not compared")
     parser.add_argument("--ignore-pins", nargs="*", default=["SCD", "SCE"],
@@ -519,6 +627,63 @@ def main():
         if key is not None:
             db_boundary[key] = net
 
+    # A CONSTANT AT ONE NET
+    # The cheapest patch holds one net of the database at a constant: the nets in the fan-in of every
+    # changed endpoint are tried with each value, by simulation of their fan-out against the new netlist's
+    # values at every compared endpoint, and the first that agrees everywhere is proven by ABC. Of those
+    # that pass, the one whose driver cone is swept furthest is taken. Its loads move to tie cells.
+    point = None
+    if args.method == "constant" and changed:
+        common = None
+        for key in changed:
+            cone = fanin_cone(old, library, old_ends[key])
+            common = cone if common is None else common & cone
+        ends_by_net = {}
+        for key in compared:
+            ends_by_net.setdefault(old_ends[key], []).append(key)
+        passing = []
+        for net in sorted(common):
+            cone = fanout_cone(old, library, net)
+            keys = [key for cone_net in cone for key in ends_by_net.get(cone_net, [])]
+            for constant in (0, mask):
+                value = resimulate(old, library, old_value, {net: constant}, cone, mask)
+                if all(value[old_ends[key]] == new_value[new_ends[key]] for key in keys):
+                    real = [l for l in old.loads.get(net, []) if old.cells[l[0]][0] != "sg13g2_antennanp"]
+                    passing.append((-sweep_size(old, library, net), len(real), net, 1 if constant else 0, keys))
+        passing.sort()
+        print(f"functional_patch: {len(common)} nets in the fan-in of every changed endpoint, "
+              f"{len(passing)} constant points agree in simulation")
+        if args.plant_opposite:
+            # Planted fault: the first points whose opposite constant the simulation's screen rejected, at
+            # that constant, past the screen. The proof must reject every one.
+            agreed = {(entry[2], entry[3]) for entry in passing}
+            tried = [entry for entry in passing if (entry[2], 1 - entry[3]) not in agreed][:5]
+            rejected = 0
+            for size, loads_count, net, constant, keys in tried:
+                held = simulate(old, library, literal_of, true, false, {net: false if constant else true})
+                same = prove_equal([(new_literal[new_ends[key]], held[old_ends[key]]) for key in keys],
+                                   args.work, args.abc, args.conflicts, graph)
+                print(f"functional_patch: planted {net} = {1 - constant}: {sum(same)} of {len(keys)} "
+                      f"endpoints proven equal")
+                rejected += not all(same)
+            if not tried or rejected != len(tried):
+                sys.exit(f"functional_patch: planted: {rejected} of {len(tried)} wrong constants rejected")
+            print(f"functional_patch: planted: all {len(tried)} wrong constants rejected by the proof")
+            return
+        for rank, (size, loads_count, net, constant, keys) in enumerate(passing):
+            held = simulate(old, library, literal_of, true, false, {net: true if constant else false})
+            same = prove_equal([(new_literal[new_ends[key]], held[old_ends[key]]) for key in keys],
+                               args.work, args.abc, args.conflicts, graph)
+            print(f"functional_patch: point {net} = {constant} ({loads_count} loads, {-size} cells swept): "
+                  f"{sum(same)} of {len(keys)} endpoints proven equal")
+            if all(same):
+                point = (net, constant, keys)
+                break
+            if rank >= 20:
+                break
+        if point is None:
+            print("functional_patch: no single constant point; the changed endpoints' cones are copied")
+
     # COPY THE CONES
     mapped = {}   # new net -> database net (existing or created)
     new_insts = []
@@ -572,7 +737,19 @@ def main():
             stack.pop()
 
     moves = []
-    for key in changed:
+    if point is not None:
+        net, constant, _ = point
+        tie = args.tie_high if constant else args.tie_low
+        for load_name, pin in sorted(old.loads.get(net, [])):
+            if old.cells[load_name][0] == "sg13g2_antennanp":
+                continue
+            counter[0] += 1
+            inst_name = f"{args.prefix}{counter[0]}"
+            net_name = f"{args.prefix}n{counter[0]}"
+            new_insts.append((inst_name, tie[0], {tie[1]: net_name}, f"constant {constant} for {net}"))
+            new_nets.append(net_name)
+            moves.append((load_name, pin, net, net_name))
+    for key in (changed if point is None else []):
         map_net(new_ends[key])
         if key.startswith("port "):
             sys.exit(f"functional_patch: output port {key} changed; the patch moves only cell pins")
@@ -720,6 +897,8 @@ def main():
         "cells_removed": [{"name": n, "master": old.cells[n][0]} for n in removed],
         "nets_created": new_nets,
         "nets_touched": sorted(touched),
+        "method": "constant" if point is not None else "cones",
+        "constant_point": {"net": point[0], "value": point[1], "endpoints": len(point[2])} if point else None,
         "width": args.width,
         "seed": args.seed,
     }

@@ -49,3 +49,16 @@ do-feco:
 	$(EVR_FECO_RUN) EVR_FECO_STEP=repair EVR_FECO_INPUT=$(EVR_FECO)/patched/6_final.odb \
 	  EVR_FECO_SDC=$(EVR_FECO)/patched/6_1_fill.sdc RUN_LOG_NAME_STEM=feco_repair
 	$(MAKE) --no-print-directory -C $(EVR_FLOW_HOME) $(EVR_FECO_VARS) do-6_report do-gds
+
+# PLANTED FAULT
+# The patch's proof sees a wrong constant: the best points held at the opposite value must each be rejected
+# by ABC (the script fails otherwise). Runs on the released layout and the new netlist, about a minute.
+.PHONY: feco-fault
+feco-fault: eco synth-new
+	@rm -rf $(EVR_BUILD)/feco_fault && mkdir -p $(EVR_BUILD)/feco_fault
+	yosys -q -p "read_verilog $(EVR_SYNTH_NEW)/1_2_yosys.v; write_json $(EVR_BUILD)/feco_fault/new.json"
+	openroad -python -exit $(EVR_ROOT)/eco/functional_patch.py --db $(EVR_ECO)/6_final.odb \
+	  --netlist $(EVR_BUILD)/feco_fault/new.json --liberty $(EVR_FECO_LIBS) --plant-opposite \
+	  --patch $(EVR_BUILD)/feco_fault/patch.tcl --summary $(EVR_BUILD)/feco_fault/patch.json \
+	  --work $(EVR_BUILD)/feco_fault > $(EVR_BUILD)/feco_fault/patch.log 2>&1; status=$$?; \
+	  grep "^functional_patch" $(EVR_BUILD)/feco_fault/patch.log; exit $$status

@@ -2,7 +2,8 @@
 #   EVR_FECO_STEP = patch: the odb edits that eco/functional_patch.py wrote, with the new cells legalised
 #     and every other cell fixed, and only the nets that the edits touched routed again.
 #   EVR_FECO_STEP = repair: timing repair with the extracted parasitics of the patched layout, with the
-#     same rule (only new or resized cells move, only their nets are routed again).
+#     same rule (only new or resized cells move, only their nets are routed again). Where the patched
+#     layout already meets timing and the slew and capacitance limits, it is written unchanged.
 # Both read EVR_FECO_INPUT and EVR_FECO_SDC and write 6_1_fill.odb and 6_1_fill.sdc into RESULTS_DIR,
 # which the flow's report and stream steps turn into 6_final.odb and 6_final.gds.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -41,6 +42,32 @@ if { $::env(EVR_FECO_STEP) eq "repair" } {
   puts "patched layout before repair"
   evr_timing_report
   report_check_types -max_slew -max_capacitance -max_fanout
+  # The round runs only where the patch left something to repair: negative setup or hold slack at a
+  # corner, or a slew or capacitance limit broken. Otherwise the patched layout is written unchanged.
+  set needed {}
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    foreach side {max min} {
+      if { [sta::worst_slack_scene $scene $side] < 0 } {
+        lappend needed "$side slack at $name"
+      }
+    }
+  }
+  if { [sta::max_slew_violation_count] > 0 } {
+    lappend needed "[sta::max_slew_violation_count] slew limits"
+  }
+  if { [sta::max_capacitance_violation_count] > 0 } {
+    lappend needed "[sta::max_capacitance_violation_count] capacitance limits"
+  }
+  if { ![llength $needed] } {
+    puts "eco: repair: the patched layout meets setup, hold, slew and capacitance limits; no change"
+    close [open $eco/feco_repair_cells.txt w]
+    close [open $eco/feco_repair_nets.txt w]
+    write_db $eco/6_1_fill.odb
+    write_sdc -no_timestamp $eco/6_1_fill.sdc
+    exit 0
+  }
+  puts "eco: repair: needed for [join $needed {, }]"
 }
 
 # The clock nets keep their own layers, as in the route stage.
