@@ -87,3 +87,18 @@ check-feco-placement:
 	  --out build/signoff/feco_patch > build/evr/feco/check-feco-placement.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR) +frozen|^ +(fail|error|note)' build/evr/feco/check-feco-placement.log; \
 	  grep -q '^PASS  frozen' build/evr/feco/check-feco-placement.log || exit 1
+
+# PICTURE
+# The ECO's region in the released layout with the removed cells highlighted, and in the final layout with
+# the added ones (tie cells and antenna diodes) highlighted, over the same frame.
+.PHONY: feco-image
+feco-image:
+	openroad -python -exit eco/feco_cells.py --before build/evr/eco/6_final.odb \
+	  --after build/evr/feco/6_final.odb --removed build/evr/feco/image_removed.txt --added build/evr/feco/image_added.txt \
+	  --frame build/evr/feco/image_frame.txt
+	QT_QPA_PLATFORM=offscreen EVR_IMAGE_DB=build/evr/eco/6_final.odb EVR_IMAGE_CELLS=build/evr/feco/image_removed.txt \
+	  EVR_IMAGE_FRAME=build/evr/feco/image_frame.txt EVR_IMAGE_PNG=build/evr/feco/eco_before.png \
+	  openroad -exit -no_splash flow/scripts/feco_image.tcl
+	QT_QPA_PLATFORM=offscreen EVR_IMAGE_DB=build/evr/feco/6_final.odb EVR_IMAGE_CELLS=build/evr/feco/image_added.txt \
+	  EVR_IMAGE_FRAME=build/evr/feco/image_frame.txt EVR_IMAGE_PNG=build/evr/feco/eco_after.png \
+	  openroad -exit -no_splash flow/scripts/feco_image.tcl

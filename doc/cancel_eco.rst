@@ -155,16 +155,20 @@ How make builds it
    The script writes the odb edits as a Tcl file and a summary.
 5. ``flow/scripts/functional_eco.tcl``, step ``patch``: reads the released database, removes the filler
    cells, starts incremental global routing, applies the edits, legalises the new cells with every other
-   cell locked, removes the wires of every net that the edits touched, routes those nets (global, detailed,
-   antenna repair), puts the fill back and writes the database; the flow's report and stream steps make its
-   ``6_final.odb`` and GDS.
+   cell locked, removes the wires of every net that the edits touched and of every wide-rule clock net,
+   routes those nets (global, detailed, antenna repair), puts the fill back and writes the database; the
+   flow's report and stream steps make its ``6_final.odb`` and GDS. The clock nets are routed again as a
+   whole, as in the release's own ECO rounds, because the detailed router otherwise breaks some of them:
+   a patch step that routed only its own 32 nets left 93 clock nets in pieces, which sign-off's LVS
+   reported as opens (run 027).
 6. The ECO's extraction (``flow/scripts/eco.tcl``, step ``extract``) of that layout, then step ``repair`` of
    ``functional_eco.tcl``. Where the patched layout meets setup and hold at every corner and breaks no slew
    or capacitance limit, the step writes it unchanged. Otherwise it is a timing round like the release's
    own ECO rounds: the resizer may size released cells too (holding them stopped its buffering, RSZ-3006,
    in a trial), cells that no longer fit are legalised with the others locked, and the nets of new, resized
    or moved cells are routed again, with the wide-rule clock nets as a whole (without them the detailed
-   router left clock pins unvisited, DRT-0206, in a trial). ``build/evr/feco`` is the final layout.
+   router left clock pins unvisited, DRT-0206, in a trial). For release 1.1 the patched layout needed no
+   round. ``build/evr/feco`` is the final layout.
 
 Sign-off judges ``build/evr/feco`` against ``build/synth/1_2_yosys.v`` (its equivalence check) and against
 the released layout (``[frozen]``, in ``signoff/evr_frozen.toml``: ports, pins, pin order, outline and clock

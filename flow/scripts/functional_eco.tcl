@@ -163,16 +163,17 @@ dict for {name value} $before {
 close $cells
 puts "eco: $::env(EVR_FECO_STEP): $added cells added, $removed removed, $resized resized, $moved moved,\
   [dict size $touched] nets to route again"
-# In the repair step, the wide-rule clock nets are routed again as a whole, as in the release's own ECO
-# rounds: without them, the detailed router left clock nets that the repair never touched with pins
-# not visited (DRT-0206) on this layout. The patch step routes only the nets that it touched.
-if { $::env(EVR_FECO_STEP) eq "repair" && [dict size $touched] } {
+# The wide-rule clock nets are routed again as a whole whenever the detailed router runs, as in the
+# release's own ECO rounds. Without them the router leaves some of them broken on this layout: pins not
+# visited (DRT-0206) in a trial of the repair step, and 93 clock nets in pieces (sign-off's LVS opens)
+# after a patch step that routed only its own 32 nets, none of them a clock net.
+if { [dict size $touched] } {
   foreach net [$block getNets] {
     if { [$net getNonDefaultRule] ne "NULL" } {
       dict set touched [$net getName] $net
     }
   }
-  puts "eco: repair: [dict size $touched] nets with the wide-rule clock nets"
+  puts "eco: $::env(EVR_FECO_STEP): [dict size $touched] nets with the wide-rule clock nets"
 }
 set handle [open $eco/feco_$::env(EVR_FECO_STEP)_nets.txt w]
 dict for {name net} $touched {
