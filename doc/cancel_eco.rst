@@ -179,7 +179,9 @@ the patch's summary into the build folder): every other released cell must keep 
 Status
 ~~~~~~
 
-The proof and the RTL change are done, and the ECO layout passes sign-off's equivalence check against the
-resynthesised RTL, but it misses setup at slow by 1.446 ns on the ``need`` registers (run 026). Release 1.1
-is therefore not signed off, and release 1.0.1 stays the signed-off layout; run 026 gives the attempts, what
-limits them and the next step.
+Release 1.1 is the ECO layout of run 027: ``_22841_``, the output of ``cancel1``'s compare (the C1 slot is a
+remap write to the hot region), held at 0 through two tie cells, and the 15 cells that fed only it removed.
+Sign-off passes on it, with its equivalence check against the resynthesised RTL and its frozen check against
+release 1.0.1's layout, and setup at slow is +0.160 ns against release 1.0.1's +0.133 ns. Run 026 records the
+two earlier attempts, which copied the new netlist's cones (550 cells removed, 706 added) and missed setup by
+1.446 ns.

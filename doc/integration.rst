@@ -18,27 +18,35 @@ sign-off run full9 (SIGNOFF PASS) and the release run gave the same figures, the
 Run 023 wrote the views of release 1.0.1 from that same layout: Liberty arcs measured with the derates, an
 early view for each corner, and supply pins cut to the tap landings. Only the views changed.
 
+Release 1.1 (run 027) is that layout with a functional ECO: 15 cells of the balancer removed, two tie cells
+added and the wide-rule clock nets routed again, with ports, pins, outline and the clock tree's cells kept
+(sign-off's frozen check). Its views were written again and recommitted, and the LEF is unchanged. Sign-off's
+figures of release 1.1 differ little from those below: setup at slow +0.160 ns (+0.133 ns before), hold at
+fast +0.100 ns (+0.098 ns), mean ``core_clk`` register latency 2.149 / 1.356 / 0.919 ns at slow, typical and
+fast (2.151 / 1.357 / 0.919 ns), port skew 0.111 ns (0.110 ns). The figures below are release 1.0's and
+1.0.1's, as each names.
+
 Views
 -----
 
 ``make views`` writes the views from the final layout into ``build/evr/views``. Each Liberty view and each
 mode's SDC comes from an OpenROAD session of its own, and each Liberty session loads only its own corner.
 
-=============================================  ==============================================================
-file                                           content
-=============================================  ==============================================================
-``evr.gds``                                    layout, the ECO's ``6_final.gds``
-``evr.lef``                                    abstract: outline, pins, obstructions on Metal1 to TopMetal1
-``evr_slow.lib``, ``evr_typ.lib``,             late timing models at slow_1p08V_125C, typ_1p20V_25C and
-``evr_fast.lib``                               fast_1p32V_m40C, for setup
+==============================================  ==============================================================
+file                                            content
+==============================================  ==============================================================
+``evr.gds``                                     layout, the ECO's ``6_final.gds``
+``evr.lef``                                     abstract: outline, pins, obstructions on Metal1 to TopMetal1
+``evr_slow.lib``, ``evr_typ.lib``,              late timing models at slow_1p08V_125C, typ_1p20V_25C and
+``evr_fast.lib``                                fast_1p32V_m40C, for setup
 ``evr_slow_early.lib``, ``evr_typ_early.lib``,  early timing models at the same corners, for hold
 ``evr_fast_early.lib``
-``evr.v``                                      final netlist without physical-only cells (fill and decap)
-``evr_slow.spef``, ``evr_typ.spef``,           parasitics from the nominal rules, with capacitance times 1.12,
-``evr_fast.spef``                              1 and 0.88
-``evr_func.sdc``, ``evr_shift.sdc``,           constraints of each mode, port delays against a named
-``evr_bist.sdc``                               register clock pin
-=============================================  ==============================================================
+``evr.v``                                       final netlist without physical-only cells (fill and decap)
+``evr_slow.spef``, ``evr_typ.spef``,            parasitics from the nominal rules, with capacitance times 1.12,
+``evr_fast.spef``                               1 and 0.88
+``evr_func.sdc``, ``evr_shift.sdc``,            constraints of each mode, port delays against a named
+``evr_bist.sdc``                                register clock pin
+==============================================  ==============================================================
 
 The LEF and the six Liberty files are also committed under ``views/`` by ``make views-commit``. Each
 begins with a comment line that names ``make views``, and sign-off's rebuilt check compares the committed

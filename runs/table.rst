@@ -3,7 +3,7 @@ Runs
 
 Slow-corner setup (func / shift / bist) and fast-corner hold are placed figures with ideal clocks.
 Overflow is the global route estimate on the placed database, and for a routed run the global
-route's own. For runs 010, 014 to 016, 018, 019, 021 and 022 the slacks, DRC and area are sign-off's (extracted, the kit's deck);
+route's own. For runs 010, 014 to 016, 018, 019, 021, 022 and 027 the slacks, DRC and area are sign-off's (extracted, the kit's deck);
 otherwise DRC is the router's violation count. Area is the standard cell area, without macros.
 
 ===  =====================================  =====  ========================  =============  =========  ========  ===  ==========  ===========
@@ -29,8 +29,9 @@ run  change                                 stage  WNS func/shift/bist (ns)  TNS
 018  area tree routed, scan_en free         final  +0.08 / +0.51 / +0.08     0              +0.10      0         0    708,311     57.0%
 019  final: run 016 SDC, SIGNOFF PASS       final  +0.08 / +0.51 / +0.08     0              +0.10      0         0    708,311     57.0%
 021  scan_en bound, its buffers sized       final  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
-022  release 1.0, clean checkout           final  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
-023  views: derated arcs, tap supply pins  views  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
-025  release 1.0.1, clean checkout         final  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
-026  release 1.1 functional ECO (B)       final  -1.45 / n/r / -1.45     -22.23         +0.10      0         n/r  n/r         n/r
+022  release 1.0, clean checkout            final  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
+023  views: derated arcs, tap supply pins   views  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
+025  release 1.0.1, clean checkout          final  +0.13 / +0.40 / +0.13     0              +0.10      0         0    709,498     57.0%
+026  release 1.1 functional ECO (B)         final  -1.45 / n/r / -1.45       -22.23         +0.10      0         n/r  n/r         n/r
+027  release 1.1, ECO by one constant       final  +0.16 / +0.37 / +0.16     0              +0.10      0         0    709,354     57.0%
 ===  =====================================  =====  ========================  =============  =========  ========  ===  ==========  ===========
