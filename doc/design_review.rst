@@ -186,7 +186,8 @@ signals: proof and functional ECO).
        routed layout of release 1.0.1.
      - ``make formal`` (task ``cancel_prove``, k-induction; ``cancel_cover_cancel1`` unreached),
        ``make formal-fault`` (``fault_head`` reaches it once the ingress rule is dropped), sign-off's
-       equivalence check of the ECO layout against the changed RTL
+       equivalence check of the ECO layout against the changed RTL (run 027), ``make feco-fault`` (the
+       ECO's proof rejects the opposite constant)
    * - B2
      - ``fill_cancel0``: a remap write in C0 to the hot region of a barrier that is taken in C2 cancels the
        move. No bench run reached it: tied low, all eleven earlier runs still passed.

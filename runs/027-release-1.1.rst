@@ -88,4 +88,28 @@ and stays positive.
 Clean clone
 -----------
 
-To be completed from the clean clone's run.
+The clone of run 026 (``build/`` a link to a folder of its own, release 1.0.1's stages built there from an
+empty folder at commit 389a7b4) was checked out at commit 828cf31 with no local change and ran
+``HOME=$(mktemp -d) make signoff`` once (3,400 s). Every release 1.0.1 stage reported its inputs unchanged;
+the new RTL's synthesis, the ECO (patch, extraction, repair step: no change needed), the views, sign-off and
+every own check ran. The clone's final DEF and netlist are byte for byte those of the working tree's run
+above, and so is release 1.0.1's DEF in the two build folders.
+
+- ``signoff run``: **SIGNOFF PASS evr: 32 passed; not applicable: levels, faults**. Rebuilt 7 of 7 (the
+  committed views equal the rebuilt ones), record (against release 1.0.1's figures, then still committed),
+  lock, equivalence 6 of 6, frozen 5 of 5, DRC 3 of 3 (density not checked, SRAMs black boxes), LVS 13 of
+  13, slack 63 of 63, and the rest. Every figure equals the working tree's run but the RTL simulation time.
+- Own checks, all passed: scan 8 of 8 chains (5,145 flops), BIST (5,139 cycles, stuck bit caught), clock
+  (insertion 2.449 ns and skew 0.385 ns at slow, 1.045 and 0.182 ns at fast, bank lead 0.118 / 0.059 ns),
+  current density (63.4% of the DC limit, 8.30 mV at 1.25 times), views (0 faults; inputs at most +0.007 ns
+  above sign-off, outputs 0.09 to 0.21 ns below), latency (8 and 8 cycles), reset-x (0 unknown samples),
+  reset handshake (972 steps, 648 glitched, 0 errors), crossings (12 of 12 runs), floorplan (0 failures),
+  and the ECO's placement check (frozen with placement kept on the patch step's layout, 7 of 7, with the 15
+  removed cells excepted). ``make signoff`` exited 0.
+- ``signoff run signoff/evr.toml --release -D layout=build/evr/feco -j 8``: **SIGNOFF PASS evr: 32 passed; not applicable: levels,
+  faults** (1,011 s; its DRC leaves out the kit's extra rules, as for any release of over 10,000 cells, and
+  the full run above ran them). Lines of both logs are in ``runs/027-signoff-excerpt.txt``.
+
+Pictures: ``runs/evr_feco_before.png`` (release 1.0.1, the 15 removed cells highlighted) and
+``runs/evr_feco_after.png`` (release 1.1, the two tie cells highlighted), the same frame of 155 x 47 um,
+from ``make feco-image``.

@@ -15,40 +15,41 @@ four fan-out banks, eight core queues) and about 35,000 standard cells.
 
 ## Targets and measured results
 
-Figures are from the runs named in `runs/`. The whole `signoff run` on the final layout gives **SIGNOFF
-PASS** (full9, run 022: 30 checks pass, timing met in every mode and corner, DRC 0, LVS clean), and every
-own script passes on the same layout: scan, netlist BIST, four-state reset, reset handshake, latency, clock,
-current density, views, crossings and floorplan. Run 022 is the clean-checkout `make signoff` of the release
-commit: every stage rebuilt from the committed files, from synthesis on. Nothing is pending (see Release 1.0).
+Figures are from the runs named in `runs/`. The final layout is release 1.1's (run 027): release 1.0.1's
+routed layout with a functional ECO. The whole `signoff run` on it, in the clean clone's `make signoff`,
+gives **SIGNOFF PASS evr: 32 passed** (timing met in every mode and corner, DRC 0, LVS clean, equivalence
+with the RTL, frozen against release 1.0.1), and every own script passes on the same layout: scan, netlist
+BIST, four-state reset, reset handshake, latency, clock, current density, views, crossings, floorplan and the
+ECO's placement check. Nothing is pending (see Release 1.1).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func and bist, slow corner, extracted | 8.695 ns (115 MHz), no negative slack | +0.133 ns WNS, 0 TNS | sign-off full9, run 022 |
-| setup, shift, slow corner | no negative slack, `scan_en` within 8.0 ns of every register | +0.397 ns (the `scan_en` bound) | sign-off full9, run 022 |
-| setup, typical and fast corners | no negative slack | func and bist +1.722 / +2.590 ns, shift +3.398 / +4.998 ns | sign-off full9, run 022 |
-| hold, every mode | no negative slack | +0.245 ns slow, +0.156 ns typical, +0.098 ns fast | sign-off full9, run 022 |
-| camera clock | 10.0 ns (100 MHz), asynchronous | met; crossings bounded at 8.0 ns, crossings check passes | sign-off full9, run 022 |
-| port budgets | camera 4.5 ns, status 3.5 ns, channels 4.8 / 4.4 ns, test 20% | in the SDC; sdc, constrained, exceptions and clocks pass; port skew 0.110 ns | sign-off full9, run 022 |
-| clock insertion and skew, macro pins counted | at most 3.0 ns, within 0.6 ns | 2.472 ns and 0.408 ns at slow, 1.056 and 0.193 ns at fast | `make check-clock`, full9, run 022 |
-| clock pin slew at typical | at most 150 ps | 47.9 ps | sign-off full9, run 022 |
-| throughput | at least 100 M events/s | 100.000 (`FIGURE event_rate_meps`) | `make bench`, test=workload; sign-off full9 |
-| latency, ingress register to queue write | at most 8 cycles | 8 (ordinary events and the event that opens a timestep) | `make check-latency`, run 022 |
-| outline | 1.5:1 at 53% starting utilization | core 2386.56 x 1591.38 um (1.500:1), die goal met, 55% placed, 57.0% routed | run 013, sign-off full9 |
-| static IR drop per rail | 1.6% (19.2 mV) at the workload's power | 0.554% (6.64 mV) at 133.0 mW | sign-off full9, run 022 |
-| static IR drop at 1.25 times the workload | 2% | 0.69% (8.30 mV, VSS) | `make check-current-density`, full9, run 022 |
-| current density at 1.25 times the workload | under 70% of the DC limit | 63.4% worst (a cell's Metal1 pin), vias 10.0% | `make check-current-density`, full9, run 022 |
-| DRC and LVS | no marker | DRC 0, LVS clean (macros are the kit's black boxes) | sign-off full9, run 022 |
-| routing, antennas | no violation | 0 router violations, routing and antenna checks pass | sign-off full9, run 022 |
-| slew, capacitance, fanout | Liberty and SDC limits | all met | sign-off full9, run 022 |
-| scan | 8 chains shift through the final netlist | 8 of 8 chains, 5,145 of 5,145 flops | `make check-scan`, run 022 |
-| BIST | all 14 macros pass on the final netlist, a planted fault caught | pass in 5,139 cycles, stuck bit caught | `make check-bist`, run 022 |
-| four-state reset | no control output unknown after reset | 0 unknown samples | `make check-reset-x`, run 022 |
-| reset handshake | no transfer or early clear when the two-bit reset step is seen as 00 or 11 | pass, 648 of 972 steps glitched | `make check-reset-handshake`, run 022 |
-| crossings | one-bit steps of Gray pointers and handshake states | 11 of 11 bench runs with the checker pass | `make check-crossing`, run 022 |
-| hand-off views | LEF and Liberty of the final layout, committed and rebuilt; no port more optimistic than sign-off by over 10 ps | rebuilt check passes; largest excess +0.007 ns (inputs), outputs 0.09 to 0.21 ns below sign-off | `make check-views`, views 023 against full9 |
-| cells | about 31,000 planned | 35,572 synthesized, 27,587 logic cells, 5,145 registers | sign-off full9 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20); survivors 6 and 16 change no port (Verification) | sign-off full9 |
-| coverage | 90% lines and branches | 100% lines and branches with three reasoned exclusions | sign-off full9 |
+| setup, func and bist, slow corner, extracted | 8.695 ns (115 MHz), no negative slack | +0.160 ns WNS, 0 TNS | sign-off, run 027 |
+| setup, shift, slow corner | no negative slack, `scan_en` within 8.0 ns of every register | +0.373 ns (the `scan_en` bound) | sign-off, run 027 |
+| setup, typical and fast corners | no negative slack | func and bist +1.723 / +2.591 ns, shift +3.398 / +4.998 ns | sign-off, run 027 |
+| hold, every mode | no negative slack | +0.245 ns slow, +0.156 ns typical, +0.100 ns fast | sign-off, run 027 |
+| camera clock | 10.0 ns (100 MHz), asynchronous | met; crossings bounded at 8.0 ns, crossings check passes | sign-off, run 027 |
+| port budgets | camera 4.5 ns, status 3.5 ns, channels 4.8 / 4.4 ns, test 20% | in the SDC; sdc, constrained, exceptions and clocks pass; port skew 0.111 ns | sign-off, run 027 |
+| clock insertion and skew, macro pins counted | at most 3.0 ns, within 0.6 ns | 2.449 ns and 0.385 ns at slow, 1.045 and 0.182 ns at fast | `make check-clock`, run 027 |
+| clock pin slew at typical | at most 150 ps | 47.8 ps | sign-off, run 027 |
+| throughput | at least 100 M events/s | 100.000 (`FIGURE event_rate_meps`) | `make bench`, test=workload; sign-off, run 027 |
+| latency, ingress register to queue write | at most 8 cycles | 8 (ordinary events and the event that opens a timestep) | `make check-latency`, run 027 |
+| outline | 1.5:1 at 53% starting utilization | core 2386.56 x 1591.38 um (1.500:1), die goal met, 55% placed, 57.0% routed | run 013, sign-off run 027 |
+| static IR drop per rail | 1.6% (19.2 mV) at the workload's power | 0.553% (6.64 mV) at 133.0 mW | sign-off, run 027 |
+| static IR drop at 1.25 times the workload | 2% | 0.69% (8.30 mV) | `make check-current-density`, run 027 |
+| current density at 1.25 times the workload | under 70% of the DC limit | 63.4% worst (a cell's Metal1 pin) | `make check-current-density`, run 027 |
+| DRC and LVS | no marker | DRC 0, LVS clean (macros are the kit's black boxes) | sign-off, run 027 |
+| routing, antennas | no violation | 0 router violations, routing and antenna checks pass | sign-off, run 027 |
+| slew, capacitance, fanout | Liberty and SDC limits | all met | sign-off, run 027 |
+| scan | 8 chains shift through the final netlist | 8 of 8 chains, 5,145 of 5,145 flops | `make check-scan`, run 027 |
+| BIST | all 14 macros pass on the final netlist, a planted fault caught | pass in 5,139 cycles, stuck bit caught | `make check-bist`, run 027 |
+| four-state reset | no control output unknown after reset | 0 unknown samples | `make check-reset-x`, run 027 |
+| reset handshake | no transfer or early clear when the two-bit reset step is seen as 00 or 11 | pass, 648 of 972 steps glitched | `make check-reset-handshake`, run 027 |
+| crossings | one-bit steps of Gray pointers and handshake states | 12 of 12 bench runs with the checker pass | `make check-crossing`, run 027 |
+| hand-off views | LEF and Liberty of the final layout, committed and rebuilt; no port more optimistic than sign-off by over 10 ps | rebuilt check passes; largest excess +0.007 ns (inputs), outputs 0.09 to 0.21 ns below sign-off | `make check-views`, run 027 |
+| cells | about 31,000 planned | 35,467 synthesized, 27,418 logic cells, 5,145 registers | sign-off, run 027 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20); survivors 6 and 16 change no port (Verification) | sign-off, run 027 |
+| coverage | 90% lines and branches | 100% lines and branches with three reasoned exclusions | sign-off, run 027 |
 
 ![Clock nets of the final layout over the macro outlines](runs/evr_clock_run018.png)
 
@@ -102,26 +103,49 @@ with our own floorplan, pins, grid, scan, a clock tree by floorplan area and a t
 views (LEF and Liberty committed under `views/`), integration notes, and our own checks for floorplan,
 scan, latency, four-state reset, reset handshake, netlist BIST, clock, current density, views and crossings;
 SymbiYosys proofs of the balancer's cancel signals (`make formal`) and the functional ECO of release 1.1
-(`make feco`, not yet signed off).
+(`make feco`), signed off.
 
 Open:
 
-- Release 1.1 is not signed off. The proof settled both cancel signals: `cancel1` never asserts (k-induction,
-  `make formal`) and is removed from `rtl/`; `fill_cancel0` is reached and stays, with the bench run `cancel`
-  (run 026, note Balancer cancel signals: proof and functional ECO). The bench, mutants and coverage pass on
-  the changed RTL. `make feco` applies the change to release 1.0.1's routed layout as a functional ECO (87
-  changed endpoints, 550 cells removed, 706 added), and sign-off's equivalence check passes on it, but setup
-  at slow misses by 1.446 ns on the copied `need` update cone (run 026, attempt B; attempt A missed by 1.745
-  ns in the flow's report). `signoff/pending` lists slack, the views' rebuilt check and the record check, so
-  `make signoff` should end in SIGNOFF OPEN, which has not been run yet (run 026's clean clone, before those rows, ended in SIGNOFF FAIL with
-  only these three failing, DRC and LVS clean and every own check passing); release 1.0.1 stays the signed-off layout. What limits it and the next attempt are in
-  run 026.
+- `make formal` runs outside CI, on release 1.0.1's RTL, where `cancel1` still stands (run 026); release
+  1.1's RTL has no proof of its own, only the bench, mutants, coverage and sign-off's equivalence check of
+  the layout against it.
+- The ECO's patch step routes the wide-rule clock nets again as a whole: routing only its own nets left 93
+  clock nets in pieces (run 027). The cause inside the detailed router was not found.
 - The specification does not say whether a barrier in the ingress register survives a camera reset that
   drops its opening event (the RTL keeps it; `TICK` then reports a tick with no routed event).
 - The ECO's `scan_en` step judges the bound on its own extraction, which put every scan enable path above
-  its 0.5 ns margin, while sign-off reads +0.397 ns on one (run 021): the margin is an estimate.
+  its 0.5 ns margin, while sign-off reads +0.397 ns on one (run 021) and +0.373 ns after release 1.1's
+  rerouted clock nets (run 027): the margin is an estimate.
 - Sign-off's mutant draw leaves two survivors, 6 and 16, which change no port's sequence (Verification).
 - The design is flat, so no flat-timing script across levels applies.
+
+## Release 1.1
+
+Release 1.1 is commit 828cf31. It settles the balancer's two cancel signals by proof (note Balancer cancel
+signals: proof and functional ECO; review rows B1 and B2) and applies the outcome to release 1.0.1's routed
+layout as a functional ECO:
+
+- `cancel1` never asserts (`make formal`, task `cancel_prove`, k-induction), so it and the terms that only it
+  fed are removed from `rtl/` (`eco/cancel1.patch`). `fill_cancel0` is reached (task `cancel_cover`) and stays,
+  with the bench run `cancel` that reaches it from the ports. The bench, mutants and coverage pass on the
+  changed RTL (run 026).
+- The ECO: `eco/functional_patch.py` found 87 changed endpoints between the released netlist and the changed
+  RTL's, and one net of the released netlist, `_22841_` (the compare of `cancel1`: the C1 slot is a remap
+  write to the hot region), that held at 0 gives the new function at all 87, proven by ABC. Its two loads
+  read two tie cells, and the 15 cells that fed only it are removed; no other cell moved or changed size.
+  The patch step routed the touched nets and the wide-rule clock nets again (1,281 nets; sign-off counts
+  134 nets whose routing changed), and no timing round was needed. Runs 026 and 027 record the two earlier
+  attempts, which copied the new netlist's cones and missed setup by 1.446 ns.
+- A clean clone of 828cf31 ran `make signoff` once (run 027, 57 min; release 1.0.1's stages, built from an
+  empty build folder in that clone in run 026, reported their inputs unchanged, and the ECO, views, sign-off
+  and own checks ran anew): **SIGNOFF PASS evr: 32 passed** (not applicable: levels, faults), the rebuilt
+  views equal to the committed ones, every own check passing, exit 0. `signoff run signoff/evr.toml --release` on that layout gave **SIGNOFF PASS evr: 32 passed** (17 min; the
+  kit's extra DRC rules are left out of a release of this size, and the full run above ran them).
+- Figures (sign-off, run 027), against release 1.0.1: setup at slow +0.160 ns (+0.133), hold at fast
+  +0.100 ns (+0.098), cell area 709,354 um2 (709,498), 42,107 placed cells (42,120), 132.97 mW (132.99),
+  `core_clk` insertion 2.449 ns and skew 0.385 ns at slow (`make check-clock`; 2.472 and 0.408 ns in run
+  022). `runs/signoff.csv` was recorded from the same layout in the working tree (run 027).
 
 ## Release 1.0.1
 
@@ -201,7 +225,8 @@ release 1.0.1's RTL, made from `rtl/` by taking `eco/cancel1.patch` back out and
 release's digests in `eco/base_rtl.sha256`; `build/evr` is release 1.0.1's layout built from it, through its
 two-round timing ECO (about 1 h 45 min on 6 to 8 threads); `build/synth` is `rtl/` synthesised alone; and
 `make feco` applies the functional ECO to the released layout into `build/evr/feco`, the final layout (about
-45 minutes).
+20 minutes). `make feco-fault` shows the patch's proof rejecting a wrong constant, and `make feco-image` draws
+the ECO's region before and after (`runs/evr_feco_before.png`, `runs/evr_feco_after.png`).
 A stage runs again only when the content of its inputs changes.
 
 Tools the project needs: the `signoff` command, which is the project's sign-off and the only judge of it
