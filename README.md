@@ -140,8 +140,9 @@ layout as a functional ECO:
 - A clean clone of 828cf31 ran `make signoff` once (run 027, 57 min; release 1.0.1's stages, built from an
   empty build folder in that clone in run 026, reported their inputs unchanged, and the ECO, views, sign-off
   and own checks ran anew): **SIGNOFF PASS evr: 32 passed** (not applicable: levels, faults), the rebuilt
-  views equal to the committed ones, every own check passing, exit 0. `signoff run signoff/evr.toml --release` on that layout gave **SIGNOFF PASS evr: 32 passed** (17 min; the
-  kit's extra DRC rules are left out of a release of this size, and the full run above ran them).
+  views equal to the committed ones, every own check passing, exit 0. `signoff run signoff/evr.toml
+  --release` on that layout gave **SIGNOFF PASS evr: 32 passed** (17 min; the kit's extra DRC rules are
+  left out of a release of this size, and the full run above ran them).
 - Figures (sign-off, run 027), against release 1.0.1: setup at slow +0.160 ns (+0.133), hold at fast
   +0.100 ns (+0.098), cell area 709,354 um2 (709,498), 42,107 placed cells (42,120), 132.97 mW (132.99),
   `core_clk` insertion 2.449 ns and skew 0.385 ns at slow (`make check-clock`; 2.472 and 0.408 ns in run
