@@ -23,6 +23,7 @@ help:
 	@echo "make formal-fault the proofs' planted failures, each of which must fail (outside CI)"
 	@echo "make feco         release 1.0.1's layout with the functional ECO of release 1.1 (build/evr/feco)"
 	@echo "make feco-fault   the ECO patch's proof shown to reject a wrong constant"
+	@echo "make feco-image   pictures of the ECO's region before and after (after make feco)"
 	@echo "make views        the hand-off views of the final layout"
 	@echo "make signoff      the whole sign-off and the own checks on the final layout"
 	@echo "make ci           what CI runs"
