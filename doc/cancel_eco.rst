@@ -58,6 +58,11 @@ Properties
   still at the FIFO's head with a known tick; no remap write follows a barrier directly; a taken barrier in
   C1 or C2 leaves the move pending and not yet known). It also proves that ``fill_cancel0`` asserts only
   behind a flush of the ingress FIFO and never with ``move_ready``.
+- Release 1.1's RTL (tasks ``cover_rel11``, ``prove_rel11``): the same harness on ``rtl/``, where ``cancel1``
+  is gone, with the macro ``REL11`` holding the harness's ``cancel1`` at 0. ``cover_rel11`` is ``cover``, and
+  ``prove_rel11`` is ``prove`` without the assertion on ``cancel1``: the invariants of the ingress register
+  and of the slots behind a barrier, and ``fill_cancel0`` only behind a flush and never with ``move_ready``.
+  Its planted failure is ``fault_fill_rel11`` (``fault_fill`` on that RTL).
 - Planted failures (``make formal-fault``): the head-word assumption dropped (``fault_head``, which makes
   ``cancel1`` reachable), ``fill_cancel0`` and its otherwise-ready case written as assertions
   (``fault_fill``, ``fault_fill_ready``), and a wrong level in the ingress model (``ingress fault``). Each
@@ -90,14 +95,22 @@ Outcome
      - both covers reached (steps 7 and 8)
      - ``fill_cancel0`` serves the function: a remap write to the hot region cancels a move that would
        otherwise be applied
+   * - ``cancel_prove_rel11``
+     - pass (k-induction, depth 4)
+     - on release 1.1's RTL, the invariants still hold and ``fill_cancel0`` asserts only behind a flush of
+       the ingress FIFO and never with ``move_ready``
+   * - ``cancel_cover_rel11``
+     - both covers reached (steps 7 and 8)
+     - ``fill_cancel0`` still cancels a move that would otherwise be applied on release 1.1's RTL
    * - ``ingress_prove``, ``ingress_narrow``
      - pass (PDR)
      - the head-word assumption holds of the real ingress path
    * - ``make formal-fault``
-     - all four planted tasks fail with a counterexample
+     - all five planted tasks fail with a counterexample
      - the harness can see what it claims to exclude
 
-Figures and times are those of the runs named in the README (Release 1.1).
+Figures and times are those of the runs named in the README (Release 1.1); the ``rel11`` tasks are those of run
+028.
 
 Bench run for the reached cover
 -------------------------------

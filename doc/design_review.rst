@@ -196,5 +196,5 @@ signals: proof and functional ECO).
        be applied), and a bench run now reaches it from the ports.
      - test=cancel (queue 7 full holds the barrier in C0, a camera reset flushes its opening event, the host's
        remap write to the hot region follows; ``MOVES_CANCELLED`` 1, ``MOVES_APPLIED`` 0 and the host's entry
-       read back), ``make formal`` (task ``cancel_cover``), ``make formal-fault`` (``fault_fill``,
-       ``fault_fill_ready``)
+       read back), ``make formal`` (task ``cancel_cover``, and ``cancel_cover_rel11`` on release 1.1's RTL),
+       ``make formal-fault`` (``fault_fill``, ``fault_fill_ready``, ``fault_fill_rel11``)

@@ -1,4 +1,6 @@
 // Formal harness of the core clock domain around the balancer's cancel paths.
+// With REL11 defined it reads release 1.1's RTL, which has no cancel1: the signal is then held at 0 here, and
+// only the fill_cancel0 properties and the invariants of the ingress register and the slots are checked.
 module evr_core_formal
   import evr_pkg::*;
 (
@@ -149,7 +151,11 @@ module evr_core_formal
   logic take;
   logic balance_enable;
 
+`ifdef REL11
+  assign cancel1 = 1'b0;
+`else
   assign cancel1 = u_core.u_balancer.cancel1;
+`endif
   assign fill_cancel0 = u_core.u_balancer.fill_cancel0;
   assign pending = u_core.u_balancer.pending;
   assign known = u_core.u_balancer.known;
@@ -230,7 +236,9 @@ module evr_core_formal
       assert (!(c1_barrier && c1.taken && c2_barrier && c2.taken));
 
       // the two signals
+`ifndef REL11
       assert (!cancel1);
+`endif
       if (fill_cancel0) assert (c1_after_flush && !move_ready);
     end
   end

@@ -4,9 +4,9 @@ FORMAL_OUT ?= build/formal
 FORMAL_RUN = $(abspath $(FORMAL_OUT))
 
 # Run name is the .sby file and its task, joined by the first underscore
-FORMAL_PASS := cancel_cover cancel_prove ingress_prove ingress_narrow
+FORMAL_PASS := cancel_cover cancel_prove cancel_cover_rel11 cancel_prove_rel11 ingress_prove ingress_narrow
 FORMAL_UNREACHED := cancel_cover_cancel1
-FORMAL_FAULT := cancel_fault_head cancel_fault_fill cancel_fault_fill_ready ingress_fault
+FORMAL_FAULT := cancel_fault_head cancel_fault_fill cancel_fault_fill_ready cancel_fault_fill_rel11 ingress_fault
 
 formal_file = $(firstword $(subst _, ,$(1)))
 formal_task = $(patsubst $(call formal_file,$(1))_%,%,$(1))
@@ -22,7 +22,8 @@ formal_check_fail = [ $$status -eq 2 ] && grep -q '^FAIL 2' $$dir/status \
   && grep -q 'summary: counterexample trace' $$dir/logfile.txt
 
 # The cancel proofs are of release 1.0.1's RTL, the one that still had cancel1 (build/base_rtl,
-# made by mk/flow.mk); the ingress proofs read rtl/, whose ingress the ECO left alone.
+# made by mk/flow.mk), but for the *_rel11 tasks, which read release 1.1's RTL in rtl/; the ingress
+# proofs read rtl/, whose ingress the ECO left alone.
 define formal_rule
 .PHONY: formal-$(1)
 formal-$(1): $(if $(filter cancel,$(call formal_file,$(1))),$$(EVR_BASE_RTL_DIR)/.stamp)

@@ -107,9 +107,10 @@ SymbiYosys proofs of the balancer's cancel signals (`make formal`) and the funct
 
 Open:
 
-- `make formal` runs outside CI, on release 1.0.1's RTL, where `cancel1` still stands (run 026); release
-  1.1's RTL has no proof of its own, only the bench, mutants, coverage and sign-off's equivalence check of
-  the layout against it.
+- `make formal` runs outside CI. Its cancel proofs run on release 1.0.1's RTL, where `cancel1` still stands
+  (run 026), and, since run 028, on release 1.1's RTL too (`fill_cancel0` still reached, the invariants
+  still proved). The removal of `cancel1` has no RTL-level equivalence proof of its own: it rests on the
+  proof that the signal never asserts and on the equivalence checks of the ECO layout (run 027).
 - The ECO's patch step routes the wide-rule clock nets again as a whole: routing only its own nets left 93
   clock nets in pieces (run 027). The cause inside the detailed router was not found.
 - The specification does not say whether a barrier in the ingress register survives a camera reset that
