@@ -68,6 +68,17 @@ Properties
   (``fault_fill``, ``fault_fill_ready``), and a wrong level in the ingress model (``ingress fault``). Each
   must fail with a counterexample; the make rule fails if one passes.
 
+RTL equivalence of the removal (``make formal-equiv``, part of ``make formal``): ``formal/rtl_equiv.tcl`` runs
+Yosys on release 1.0.1's RTL with the one line that assigns ``cancel1`` replaced by 0 (the make rule checks
+that exactly one line matched) against release 1.1's RTL in ``rtl/``. Both are flattened whole (top ``evr``,
+the SRAM macros and the kit's clock gate kept as cells), memories are mapped to registers, ``equiv_make``
+pairs the signals by name and ``equiv_simple`` proves every pair. With ``cancel_prove``, which shows that
+``cancel1`` is 0 in every reachable state of the model, this gives the removal's equivalence at the RTL: the
+two releases differ only in states that the model cannot reach. Its planted failure (``make
+formal-equiv-fault``, part of ``make formal-fault``) compares the unmodified release 1.0.1 RTL, where
+``cancel1`` is free, and must end in unproven pairs of the balancer; both rules were also seen to fail on a
+planted bad input (the unmodified RTL given to ``formal-equiv``, the modified one to the planted rule).
+
 ``make formal`` and ``make formal-fault`` run outside CI, like the protocol models. The rules read sby's
 status and log: a pass must show no failed assertion, an unreached cover must be listed as unreached with
 no reached cover and no failed assertion, and a planted task must end in a failed assertion with a
@@ -102,15 +113,19 @@ Outcome
    * - ``cancel_cover_rel11``
      - both covers reached (steps 7 and 8)
      - ``fill_cancel0`` still cancels a move that would otherwise be applied on release 1.1's RTL
+   * - ``formal-equiv``
+     - all 18,804 signal pairs proven
+     - release 1.1's RTL equals release 1.0.1's with ``cancel1`` held at 0
    * - ``ingress_prove``, ``ingress_narrow``
      - pass (PDR)
      - the head-word assumption holds of the real ingress path
    * - ``make formal-fault``
-     - all five planted tasks fail with a counterexample
-     - the harness can see what it claims to exclude
+     - all five planted tasks fail with a counterexample, and the equivalence with ``cancel1`` free is not
+       proven (7 pairs of the balancer and the slots unproven)
+     - the harness and the equivalence can see what they claim to exclude
 
-Figures and times are those of the runs named in the README (Release 1.1); the ``rel11`` tasks are those of run
-028.
+Figures and times are those of the runs named in the README (Release 1.1); the ``rel11`` tasks and the RTL
+equivalence are those of run 028.
 
 Bench run for the reached cover
 -------------------------------

@@ -184,8 +184,9 @@ signals: proof and functional ECO).
      - low
      - Proved never to assert and removed: from the RTL (release 1.1) and, by a functional ECO, from the
        routed layout of release 1.0.1.
-     - ``make formal`` (task ``cancel_prove``, k-induction; ``cancel_cover_cancel1`` unreached),
-       ``make formal-fault`` (``fault_head`` reaches it once the ingress rule is dropped), sign-off's
+     - ``make formal`` (task ``cancel_prove``, k-induction; ``cancel_cover_cancel1`` unreached; Yosys
+       equivalence of release 1.1's RTL with release 1.0.1's with ``cancel1`` at 0), ``make formal-fault``
+       (``fault_head`` reaches it once the ingress rule is dropped; the equivalence with it free fails), sign-off's
        equivalence check of the ECO layout against the changed RTL (run 027), ``make feco-fault`` (the
        ECO's proof rejects the opposite constant)
    * - B2

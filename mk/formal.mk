@@ -45,6 +45,46 @@ $(foreach run,$(FORMAL_UNREACHED),$(eval $(call formal_rule,$(run),unreached)))
 $(foreach run,$(FORMAL_FAULT),$(eval $(call formal_rule,$(run),fail)))
 
 .PHONY: formal formal-fault
-formal: $(addprefix formal-,$(FORMAL_PASS) $(FORMAL_UNREACHED))
+formal: $(addprefix formal-,$(FORMAL_PASS) $(FORMAL_UNREACHED)) formal-equiv
 
-formal-fault: $(addprefix formal-,$(FORMAL_FAULT))
+formal-fault: $(addprefix formal-,$(FORMAL_FAULT)) formal-equiv-fault
+
+# RTL EQUIVALENCE OF THE REMOVAL
+# Release 1.0.1's RTL with the one line that assigns cancel1 replaced by 0 must equal release 1.1's RTL
+# (formal/rtl_equiv.tcl). With cancel_prove (cancel1 is 0 in every reachable state) this makes the
+# removal equivalent on every reachable state. The planted check compares the unmodified release 1.0.1
+# RTL, where cancel1 is free, and must end in unproven pairs of the balancer, not in another error.
+FORMAL_EQUIV = $(FORMAL_RUN)/equiv
+formal_equiv_run = mkdir -p $(FORMAL_EQUIV) && cd $(FORMAL_EQUIV) && \
+  EQUIV_GOLD=$(1) EQUIV_GATE=$(abspath rtl) yosys -q -l $(2).log -c $(abspath $(FORMAL_SRC))/rtl_equiv.tcl \
+  > $(2).out 2>&1; status=$$?
+
+$(FORMAL_EQUIV)/gold/.stamp: $(EVR_BASE_RTL_DIR)/.stamp
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $(EVR_BASE_RTL_DIR)/*.sv $(@D)/
+	@test $$(grep -c '^  assign cancel1 = ' $(@D)/evr_balancer.sv) -eq 1 || \
+	  { echo "formal-equiv: expected one assignment of cancel1 in release 1.0.1's balancer"; exit 1; }
+	sed -i "s/^  assign cancel1 = .*;$$/  assign cancel1 = 1'b0;/" $(@D)/evr_balancer.sv
+	@test $$(grep -c "^  assign cancel1 = 1'b0;$$" $(@D)/evr_balancer.sv) -eq 1
+	@touch $@
+
+.PHONY: formal-equiv formal-equiv-fault
+formal-equiv: $(FORMAL_EQUIV)/gold/.stamp
+	@$(call formal_equiv_run,$(FORMAL_EQUIV)/gold,equiv); \
+	grep 'are proven and' $(FORMAL_EQUIV)/equiv.log; \
+	if [ $$status -eq 0 ] && grep -q 'Equivalence successfully proven' $(FORMAL_EQUIV)/equiv.log \
+	   && grep -q ' are proven and 0 are unproven' $(FORMAL_EQUIV)/equiv.log; then \
+	  echo "formal equiv: release 1.1's RTL equals release 1.0.1's with cancel1 held at 0"; \
+	else \
+	  echo "formal equiv: not proven, yosys exit $$status (see $(FORMAL_EQUIV)/equiv.log)"; exit 1; \
+	fi
+
+formal-equiv-fault: $(EVR_BASE_RTL_DIR)/.stamp
+	@$(call formal_equiv_run,$(EVR_BASE_RTL_DIR),equiv_fault); \
+	grep 'are proven and' $(FORMAL_EQUIV)/equiv_fault.log; \
+	if [ $$status -ne 0 ] && grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(FORMAL_EQUIV)/equiv_fault.log \
+	   && grep -q 'Unproven .*u_balancer\.pending_gold' $(FORMAL_EQUIV)/equiv_fault.log; then \
+	  echo "formal equiv_fault: release 1.0.1's RTL with cancel1 free is not proven equal, as expected"; \
+	else \
+	  echo "formal equiv_fault: expected unproven balancer pairs, yosys exit $$status"; exit 1; \
+	fi

@@ -107,10 +107,10 @@ SymbiYosys proofs of the balancer's cancel signals (`make formal`) and the funct
 
 Open:
 
-- `make formal` runs outside CI. Its cancel proofs run on release 1.0.1's RTL, where `cancel1` still stands
-  (run 026), and, since run 028, on release 1.1's RTL too (`fill_cancel0` still reached, the invariants
-  still proved). The removal of `cancel1` has no RTL-level equivalence proof of its own: it rests on the
-  proof that the signal never asserts and on the equivalence checks of the ECO layout (run 027).
+- `make formal` runs outside CI, so CI does not repeat the cancel proofs, the proofs on release 1.1's RTL
+  or the RTL equivalence of the removal (run 028). The proofs model the core clock domain with the lanes,
+  crossbar, queue controls and configuration left free (note Balancer cancel signals: proof and functional
+  ECO).
 - The ECO's patch step routes the wide-rule clock nets again as a whole: routing only its own nets left 93
   clock nets in pieces (run 027). The cause inside the detailed router was not found.
 - The specification does not say whether a barrier in the ingress register survives a camera reset that
@@ -131,6 +131,10 @@ layout as a functional ECO:
   fed are removed from `rtl/` (`eco/cancel1.patch`). `fill_cancel0` is reached (task `cancel_cover`) and stays,
   with the bench run `cancel` that reaches it from the ports. The bench, mutants and coverage pass on the
   changed RTL (run 026).
+- Added after the release commit, with no change to the RTL or the layout (run 028): `make formal` also
+  runs the cancel proofs on release 1.1's RTL (`fill_cancel0` still reached, the invariants still proved)
+  and proves with Yosys that release 1.1's RTL equals release 1.0.1's with `cancel1` held at 0 (all 18,804
+  signal pairs); with `cancel_prove`, the removal is equivalent at the RTL on every reachable state.
 - The ECO: `eco/functional_patch.py` found 87 changed endpoints between the released netlist and the changed
   RTL's, and one net of the released netlist, `_22841_` (the compare of `cancel1`: the C1 slot is a remap
   write to the hot region), that held at 0 gives the new function at all 87, proven by ABC. Its two loads
