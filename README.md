@@ -254,3 +254,8 @@ protocol models need Debian's `rumur`.
 | `doc/` | specification, interface, design review, constraints and floorplan notes |
 | `runs/` | table of runs, run records and the layout picture |
 | `tests/cases/` | test inputs that the project generates |
+| `tests/` (other folders) | benches of the own checks: scan, netlist BIST, four-state reset, reset handshake, latency |
+| `formal/` | SymbiYosys harnesses and tasks of the cancel and ingress proofs, the RTL equivalence script |
+| `eco/` | release 1.1's RTL change, release 1.0.1's RTL digests, the functional ECO's patch finder |
+| `views/` | committed LEF and Liberty of the final layout |
+| `mk/` | make rules, by stage |
