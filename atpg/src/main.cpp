@@ -1,5 +1,7 @@
 #include <algorithm>
 #include <array>
+#include <atomic>
+#include <memory>
 #include <filesystem>
 #include <chrono>
 #include <cstdio>
@@ -857,10 +859,14 @@ int main(int argc, char **argv) {
     }
   }
 
-  // SCAN ENABLE FAULTS THROUGH WHOLE PATTERNS
-  // A scan enable stuck at 0 breaks the shift, which only a cycle simulation of load, capture and unload
-  // shows. Each pattern starts from an unknown state and unloads with unknown scan-in bits, so a detection
-  // holds wherever the pattern runs. The good machine's unload is held to the capture model's.
+  // SCAN ENABLE FAULTS THROUGH THE WHOLE TEST
+  // A scan enable stuck at 0 breaks the shift, which only a cycle simulation of the test shows. The test
+  // runs in its order from an unknown power-up state, as on the tester and in the netlist check: the chain
+  // test, then for each pattern its load (which unloads the one before), capture and output strobe, and
+  // the last unload. The good machine is held to the capture model at every bit that the patterns expect.
+  // Every fault simulated here is listed in sequential.txt with the last pattern that its check must run
+  // in order: the first pattern that detects it, or the last pattern.
+  std::vector<int> sequential_through(2 * d.pin_count, -1);
   {
     std::vector<int> serial;
     for (int id : d.collapsed) {
@@ -870,67 +876,157 @@ int main(int argc, char **argv) {
       const CellType &type = n.type_of(instance);
       if ((type.kind == FLOP && pin == type.sce) || (net >= 0 && on_scan_enable[net])) serial.push_back(id);
     }
-    size_t tried = std::min<size_t>(patterns.size(), 8);
     size_t before = serial.size();
-    std::string problem;
-    for (size_t p = 0; p < tried && !serial.empty(); p++) {
-      std::vector<std::string> loads;
-      for (size_t c = 0; c < d.chains.size(); c++) loads.push_back(load_string(c, &patterns[p], nullptr));
-      std::vector<std::string> expect;
-      for (size_t c = 0; c < d.chains.size(); c++) expect.push_back(unload_string(c, &unloads[p]));
-      int capture_domain = g.domain_node >= 0 ? patterns[p][decision_slot[g.domain_node]] : 0;
-      std::vector<std::vector<int>> groups;
-      for (size_t i = 0; i < serial.size(); i += 63)
-        groups.emplace_back(serial.begin() + i, serial.begin() + std::min(serial.size(), i + 63));
-      std::vector<u64> found(groups.size(), 0);
+    struct Group {
+      std::vector<int> faults;
+      std::vector<V> state, latch;
+      std::vector<char> mask;
+    };
+    int threads = std::max(1, options.threads);
+    std::vector<std::unique_ptr<ShiftSimulator>> sims;
+    for (int t = 0; t < threads; t++) sims.emplace_back(new ShiftSimulator(d));
+    auto pack = [&](const std::vector<int> &alive, const std::vector<Group> *old,
+                    const std::map<int, std::pair<int, int>> *where) {
+      std::vector<Group> groups;
+      for (size_t i = 0; i < alive.size(); i += 63) {
+        Group group;
+        group.faults.assign(alive.begin() + i, alive.begin() + std::min(alive.size(), i + 63));
+        group.state.assign(d.flops.size(), vx());
+        group.latch.assign(d.gates.size(), vx());
+        if (old) {
+          // Lane b takes the state of its fault's old lane, bit 63 the good machine's.
+          auto copy = [](std::vector<V> &to, const std::vector<V> &from, int to_bit, int from_bit) {
+            for (size_t k = 0; k < to.size(); k++) {
+              u64 mask = 1ULL << to_bit;
+              to[k].one = (to[k].one & ~mask) | ((from[k].one >> from_bit & 1) << to_bit);
+              to[k].zero = (to[k].zero & ~mask) | ((from[k].zero >> from_bit & 1) << to_bit);
+            }
+          };
+          const Group &first = (*old)[0];
+          copy(group.state, first.state, 63, 63);
+          copy(group.latch, first.latch, 63, 63);
+          for (size_t b = 0; b < group.faults.size(); b++) {
+            auto [g_old, b_old] = where->at(group.faults[b]);
+            copy(group.state, (*old)[g_old].state, (int)b, b_old);
+            copy(group.latch, (*old)[g_old].latch, (int)b, b_old);
+          }
+        }
+        group.mask = sims[0]->shift_mask(group.faults);
+        groups.push_back(std::move(group));
+      }
+      return groups;
+    };
+    std::vector<Group> groups = pack(serial, nullptr, nullptr);
+    long active_steps = 0;
+    for (auto &group : groups)
+      for (char m : group.mask) active_steps += m;
+    if (!groups.empty())
+      std::printf("scan enable faults: %zu in %zu groups, %.0f of %zu cells evaluated per shift cycle on average\n",
+                  serial.size(), groups.size(), (double)active_steps / groups.size(), sims[0]->steps.size());
+    size_t segments = patterns.size() + 2;
+    for (size_t s = 0; s < segments && !groups.empty(); s++) {
+      // Segment s shifts in the load of pattern s (the chain test's flush for 0, zeros after the last) while
+      // it unloads pattern s - 1, then captures pattern s.
+      std::vector<std::string> stream, expect;
+      const Pattern *pattern = s >= 1 && s <= patterns.size() ? &patterns[s - 1] : nullptr;
+      for (size_t c = 0; c < d.chains.size(); c++) {
+        if (s == 0) stream.push_back(flush_loads[c]);
+        else if (pattern) stream.push_back(load_string(c, pattern, nullptr));
+        else stream.push_back(zero_loads[c]);
+        if (s == 1) expect.push_back(flush_expect[c]);
+        else if (s >= 2) expect.push_back(unload_string(c, &unloads[s - 2]));
+      }
+      int capture_domain = pattern && g.domain_node >= 0 ? (*pattern)[decision_slot[g.domain_node]] : 0;
+      std::vector<u64> found(groups.size(), 0), found_out(groups.size(), 0);
       std::vector<std::string> trouble(groups.size());
-      int threads = std::max(1, options.threads);
+      std::atomic<size_t> next{0};
       std::vector<std::thread> pool;
       for (int t = 0; t < threads; t++) {
         pool.emplace_back([&, t]() {
-          ShiftSimulator shift(d);
-          std::vector<int> inputs(shift.input_ports.size(), -1);
-          for (size_t q = 0; q < inputs.size(); q++) {
-            int node = g.primary_inputs[shift.input_ports[q]];
-            if (node >= 0) inputs[q] = patterns[p][decision_slot[node]];
-          }
-          for (size_t k = t; k < groups.size(); k += threads) {
-            shift.set_faults(groups[k]);
-            auto seen = shift.run_pattern(loads, inputs, capture_domain);
+          ShiftSimulator &sim = *sims[t];
+          std::vector<int> inputs(sim.input_ports.size(), -1);
+          if (pattern)
+            for (size_t q = 0; q < inputs.size(); q++) {
+              int node = g.primary_inputs[sim.input_ports[q]];
+              if (node >= 0) inputs[q] = (*pattern)[decision_slot[node]];
+            }
+          for (size_t k = next++; k < groups.size(); k = next++) {
+            Group &group = groups[k];
+            sim.set_faults(group.faults);
+            sim.set_mask(group.mask);
+            sim.state = group.state;
+            sim.latch = group.latch;
+            auto seen = sim.shift(stream);
             u64 detected = 0;
-            for (size_t c = 0; c < d.chains.size(); c++) {
-              for (size_t cycle = 0; cycle < d.chains[c].cells.size(); cycle++) {
+            for (size_t c = 0; c < expect.size(); c++) {
+              for (size_t cycle = 0; cycle < expect[c].size(); cycle++) {
                 char want = expect[c][cycle];
                 if (want == 'X') continue;
                 V v = seen[c][cycle];
                 int good = v.one >> 63 & 1 ? 1 : (v.zero >> 63 & 1 ? 0 : -1);
                 if (good != (want == 'H') && trouble[k].empty())
-                  trouble[k] = "pattern " + std::to_string(p + 1) + " chain " + std::to_string(c) + " cycle " +
-                               std::to_string(cycle) + ": the cycle simulation unloads another value than the capture model";
+                  trouble[k] = "segment " + std::to_string(s) + " chain " + std::to_string(c) + " cycle " +
+                               std::to_string(cycle) + ": the test in order unloads another value than the capture model";
                 detected |= want == 'H' ? v.zero : v.one;
               }
             }
             found[k] = detected;
+            if (pattern) {
+              auto strobe = sim.capture(inputs, capture_domain);
+              const std::vector<V> &want = outputs[s - 1];
+              u64 out_detected = 0;
+              for (size_t q = 0; q < want.size(); q++) {
+                if (!want[q].one && !want[q].zero) continue;
+                V v = strobe[q];
+                bool high = want[q].one & 1;
+                int good = v.one >> 63 & 1 ? 1 : (v.zero >> 63 & 1 ? 0 : -1);
+                if (good != (int)high && trouble[k].empty())
+                  trouble[k] = "pattern " + std::to_string(s) + " output " + std::to_string(q) +
+                               ": the test in order strobes another value than the capture model";
+                out_detected |= high ? v.zero : v.one;
+              }
+              found_out[k] = out_detected & ~detected;
+            }
+            group.state = sim.state;
+            group.latch = sim.latch;
           }
         });
       }
       for (auto &thread : pool) thread.join();
       for (auto &text : trouble)
         if (!text.empty()) fail(text);
-      std::vector<int> left;
+      std::vector<int> alive;
+      std::map<int, std::pair<int, int>> where;
       for (size_t k = 0; k < groups.size(); k++)
-        for (size_t b = 0; b < groups[k].size(); b++) {
+        for (size_t b = 0; b < groups[k].faults.size(); b++) {
+          int id = groups[k].faults[b];
           if (found[k] >> b & 1) {
-            cls[groups[k][b]] = DT;
-            first_pattern[groups[k][b]] = (int)p + 1;
+            // detected at the unload of pattern s - 1
+            cls[id] = s == 1 ? DC : DT;
+            first_pattern[id] = (int)s - 1;
+            sequential_through[id] = (int)s - 1;
+          } else if (found_out[k] >> b & 1) {
+            cls[id] = DT;
+            first_pattern[id] = (int)s;
+            sequential_through[id] = (int)s;
           } else {
-            left.push_back(groups[k][b]);
+            alive.push_back(id);
+            where[id] = {(int)k, (int)b};
           }
         }
-      serial.swap(left);
+      if (alive.size() != serial.size()) {
+        groups = pack(alive, &groups, &where);
+        serial.swap(alive);
+      }
+      if (s % 100 == 0 || s + 1 == segments) {
+        std::printf("scan enable faults: pattern %zu, %zu left in %zu groups (%.1f s)\n", s, serial.size(),
+                    groups.size(), elapsed());
+        std::fflush(stdout);
+      }
       check_time("scan enable faults");
     }
-    std::printf("scan enable faults: %zu simulated through up to %zu patterns, %zu detected (%.1f s)\n", before, tried,
+    for (int id : serial) sequential_through[id] = (int)patterns.size();
+    std::printf("scan enable faults: %zu simulated through the whole test in order, %zu detected (%.1f s)\n", before,
                 before - serial.size(), elapsed());
   }
 
@@ -958,6 +1054,17 @@ int main(int argc, char **argv) {
     cleared << n.instances[instance].name << " " << n.type_of(instance).pins[pin] << " " << id % 2 << "\n";
   }
   cleared.close();
+
+  // Faults whose class rests on the test run in order, for the netlist check to run the same way.
+  std::ofstream sequential(options.out + "/sequential.txt");
+  sequential << "# faults classed by the test run in order from power-up: instance pin value last_pattern\n";
+  for (int id : d.collapsed) {
+    if (sequential_through[id] < 0) continue;
+    int pin_id = id / 2, instance = instance_of(d, pin_id), pin = pin_id - d.pin_offset[instance];
+    sequential << n.instances[instance].name << " " << n.type_of(instance).pins[pin] << " " << id % 2 << " "
+               << sequential_through[id] << "\n";
+  }
+  sequential.close();
 
   // UNDETECTED FAULTS BY CAUSE
   std::map<std::string, long> causes, causes_full;

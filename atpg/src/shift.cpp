@@ -19,10 +19,12 @@ ShiftSimulator::ShiftSimulator(const Design &design) : d(design) {
   for (size_t k = 0; k < d.gates.size(); k++) gate_index[d.gates[k]] = (int)k;
   for (size_t id = 0; id < n.nets.size(); id++)
     if (n.nets[id].constant >= 0) net[id] = vconst(n.nets[id].constant);
+  step_of.assign(n.instances.size(), -1);
   for (int pass = 0; pass < 2; pass++) {
     for (int i : pass ? d.clock_order : d.order) {
       const CellType &type = n.type_of(i);
       Step step{i, (int)step_nets.size(), (int)type.inputs.size(), n.instances[i].net[type.out], &type.program};
+      step_of[i] = (int)steps.size();
       if (type.kind == ICG) step.count = -1;
       for (int pin : type.inputs) step_nets.push_back(n.instances[i].net[pin]);
       steps.push_back(step);
@@ -43,6 +45,7 @@ ShiftSimulator::ShiftSimulator(const Design &design) : d(design) {
     port_values.push_back(level);
     input_ports.push_back((int)p);
   }
+  shift_values = port_values;
 }
 
 void ShiftSimulator::set_faults(const std::vector<int> &fault_ids) {
@@ -103,7 +106,10 @@ void ShiftSimulator::evaluate(const std::vector<int> &clock_levels) {
       if (type.qn >= 0) drive(f, type.qn, vnot(state[k]));
     }
     V in[8];
-    for (const Step &step : steps) {
+    const std::vector<char> &use = edging ? active_clocked : active;
+    for (size_t s = 0; s < steps.size(); s++) {
+      if (partial && !use[s]) continue;
+      const Step &step = steps[s];
       int i = step.instance;
       if (step.count < 0) {
         const CellType &type = n.type_of(i);
@@ -154,7 +160,11 @@ void ShiftSimulator::edge(const std::vector<int> &clock_levels) {
   const Netlist &n = d.netlist;
   std::vector<V> low(d.flops.size());
   for (size_t k = 0; k < d.flops.size(); k++) low[k] = pin(d.flops[k], n.type_of(d.flops[k]).clk);
+  // No flop and no input changed since that evaluation, so in a shift cycle only the cells that a clock net
+  // reaches can change.
+  edging = partial;
   evaluate(clock_levels);
+  edging = false;
   std::vector<V> next(d.flops.size());
   for (size_t k = 0; k < d.flops.size(); k++) {
     int f = d.flops[k];
@@ -243,4 +253,184 @@ std::vector<std::vector<V>> ShiftSimulator::run_pattern(const std::vector<std::s
   }
   port_values = saved;
   return seen;
+}
+
+void ShiftSimulator::power_up() {
+  std::fill(state.begin(), state.end(), vx());
+  std::fill(latch.begin(), latch.end(), vx());
+  port_values = shift_values;
+}
+
+std::vector<std::vector<V>> ShiftSimulator::shift(const std::vector<std::string> &stream) {
+  port_values = shift_values;
+  partial = active.size() == steps.size();
+  size_t cycles = stream[0].size();
+  std::vector<std::vector<V>> seen(d.chains.size(), std::vector<V>(cycles));
+  std::vector<int> all(d.config.clocks.size(), 1);
+  for (size_t cycle = 0; cycle < cycles; cycle++) {
+    set_scan_in(stream, cycle);
+    evaluate(0);
+    for (size_t c = 0; c < d.chains.size(); c++) seen[c][cycle] = net[d.port_net(d.chains[c].scan_out)];
+    edge(all);
+  }
+  partial = false;
+  return seen;
+}
+
+std::vector<V> ShiftSimulator::capture(const std::vector<int> &inputs, int domain) {
+  const Netlist &n = d.netlist;
+  partial = false;
+  port_values = shift_values;
+  int scan_enable = d.port_net(d.config.scan_enable);
+  for (size_t p = 0; p < port_nets.size(); p++) {
+    if (port_nets[p] == scan_enable) port_values[p] = 1 - d.config.scan_enable_shift;
+    if (inputs[p] >= 0) port_values[p] = inputs[p];
+  }
+  std::vector<std::string> zero(d.chains.size(), std::string(1, '0'));
+  set_scan_in(zero, 0);
+  evaluate(0);
+  std::vector<V> outputs;
+  for (const Port &port : n.ports)
+    if (!port.input) outputs.push_back(port.net >= 0 ? net[port.net] : vx());
+  std::vector<int> one(d.config.clocks.size(), 0);
+  one[domain] = 1;
+  edge(one);
+  evaluate(0);
+  port_values = shift_values;
+  return outputs;
+}
+
+void ShiftSimulator::close_cone(int start, std::vector<char> &mark, bool gate_enables) const {
+  const Netlist &n = d.netlist;
+  std::vector<int> front = {start};
+  while (!front.empty()) {
+    int id = front.back();
+    front.pop_back();
+    if (id < 0) continue;
+    int driver = n.nets[id].driver;
+    if (driver < 0 || step_of[driver] < 0 || mark[step_of[driver]]) continue;
+    mark[step_of[driver]] = 1;
+    const CellType &type = n.type_of(driver);
+    const Instance &instance = n.instances[driver];
+    if (type.kind == ICG) {
+      front.push_back(instance.net[type.clk]);
+      front.push_back(instance.net[type.sce]);
+      if (gate_enables) front.push_back(instance.net[type.gate]);
+      continue;
+    }
+    for (int pin : type.inputs) front.push_back(instance.net[pin]);
+  }
+}
+
+std::vector<char> ShiftSimulator::shift_mask(const std::vector<int> &fault_ids) {
+  const Netlist &n = d.netlist;
+  if (base.empty()) {
+    // The good machine in shift mode shows which scan enables and clock-gate enables hold 1.
+    std::vector<V> saved_state = state, saved_latch = latch;
+    std::vector<int> saved_ports = port_values;
+    std::vector<std::vector<std::pair<int, std::pair<u64, int>>>> saved_forced = forced;
+    std::vector<char> saved_has = has_fault;
+    for (auto &f : forced) f.clear();
+    std::fill(has_fault.begin(), has_fault.end(), 0);
+    power_up();
+    partial = false;
+    evaluate(0);
+    auto holds_one = [&](int instance, int p) { return (pin(instance, p).one >> 63 & 1) != 0; };
+    base.assign(steps.size(), 0);
+    for (size_t s = 0; s < steps.size(); s++) {
+      int i = steps[s].instance;
+      const CellType &type = n.type_of(i);
+      if (!d.clock_cell[i]) continue;
+      base[s] = 1;
+      const Instance &instance = n.instances[i];
+      if (type.kind == ICG) {
+        close_cone(instance.net[type.clk], base, false);
+        close_cone(instance.net[type.sce], base, false);
+        if (!holds_one(i, type.sce)) close_cone(instance.net[type.gate], base, true);
+      } else {
+        for (int p : type.inputs) close_cone(instance.net[p], base, false);
+      }
+    }
+    for (int f : d.flops) {
+      const CellType &type = n.type_of(f);
+      const Instance &instance = n.instances[f];
+      for (int p : {type.clk, type.reset, type.sce, type.scd}) close_cone(instance.net[p], base, false);
+      if (!holds_one(f, type.sce)) close_cone(instance.net[type.d], base, true);
+    }
+    for (auto &chain : d.chains) close_cone(d.port_net(chain.scan_out), base, false);
+    state = saved_state;
+    latch = saved_latch;
+    port_values = saved_ports;
+    forced = saved_forced;
+    has_fault = saved_has;
+  }
+  std::vector<char> mask = base;
+  for (int id : fault_ids) {
+    int pin_id = id / 2;
+    int instance = (int)(std::upper_bound(d.pin_offset.begin(), d.pin_offset.end(), pin_id) - d.pin_offset.begin()) - 1;
+    int p = pin_id - d.pin_offset[instance];
+    // Every pin that the fault reaches through combinational cells, starting at its own pin.
+    std::vector<std::pair<int, int>> reached = {{instance, p}};
+    std::vector<int> front;
+    std::vector<char> visited(n.nets.size(), 0);
+    for (size_t k = 0; k < reached.size() || !front.empty();) {
+      if (k < reached.size()) {
+        auto [i, q] = reached[k++];
+        const CellType &type = n.type_of(i);
+        const Instance &inst = n.instances[i];
+        if (type.kind == FLOP) {
+          if (q == type.sce) close_cone(inst.net[type.d], mask, true);
+          continue;
+        }
+        if (type.kind == ICG) {
+          if (q == type.sce || q == type.gate) close_cone(inst.net[type.gate], mask, true);
+          continue;
+        }
+        if (type.kind != COMB) continue;
+        front.push_back(type.output[q] ? inst.net[q] : inst.net[type.out]);
+        continue;
+      }
+      int id_net = front.back();
+      front.pop_back();
+      if (id_net < 0 || visited[id_net]) continue;
+      visited[id_net] = 1;
+      for (auto [load, load_pin] : n.nets[id_net].loads) reached.push_back({load, load_pin});
+    }
+  }
+  return mask;
+}
+
+void ShiftSimulator::set_mask(const std::vector<char> &mask) {
+  const Netlist &n = d.netlist;
+  if (clocked.empty()) {
+    clocked.assign(steps.size(), 0);
+    std::vector<char> seen(n.nets.size(), 0);
+    std::vector<int> front;
+    for (auto &clock : d.config.clocks) front.push_back(d.port_net(clock));
+    for (size_t s = 0; s < steps.size(); s++)
+      if (d.clock_cell[steps[s].instance]) {
+        clocked[s] = 1;
+        const CellType &type = n.type_of(steps[s].instance);
+        for (size_t p = 0; p < type.pins.size(); p++)
+          if (type.output[p]) front.push_back(n.instances[steps[s].instance].net[p]);
+      }
+    while (!front.empty()) {
+      int id = front.back();
+      front.pop_back();
+      if (id < 0 || seen[id]) continue;
+      seen[id] = 1;
+      for (auto [load, load_pin] : n.nets[id].loads) {
+        (void)load_pin;
+        int s = step_of[load];
+        if (s < 0) continue;
+        clocked[s] = 1;
+        const CellType &type = n.type_of(load);
+        for (size_t p = 0; p < type.pins.size(); p++)
+          if (type.output[p]) front.push_back(n.instances[load].net[p]);
+      }
+    }
+  }
+  active = mask;
+  active_clocked.assign(steps.size(), 0);
+  for (size_t s = 0; s < steps.size(); s++) active_clocked[s] = active[s] && clocked[s];
 }

@@ -20,6 +20,12 @@ struct ShiftSimulator {
   };
   std::vector<Step> steps;  // data cells, then clock cells
   std::vector<int> step_nets;
+  std::vector<int> step_of;        // per instance: step index or -1
+  std::vector<int> shift_values;   // port values in shift mode
+  std::vector<char> active, base;  // per step: evaluated in shift cycles
+  std::vector<char> clocked;       // per step: in the clock network or fed by a clock net
+  std::vector<char> active_clocked;
+  bool partial = false, edging = false;
 
   explicit ShiftSimulator(const Design &design);
   void set_faults(const std::vector<int> &fault_ids);  // at most 63
@@ -31,10 +37,25 @@ struct ShiftSimulator {
                                           int domain);
   std::vector<int> input_ports;  // design port index of each entry of port_values
 
+  // The test in order. The caller keeps state and latch between the calls.
+  void power_up();  // flops and clock-gate latches unknown
+  // Shift cycles from the present state with shift-mode inputs; scan_out per chain and cycle.
+  std::vector<std::vector<V>> shift(const std::vector<std::string> &stream);
+  // Capture: the given inputs with scan enable low, the output strobe, one clock pulse. Returns the output
+  // ports' values at the strobe, in design port order.
+  std::vector<V> capture(const std::vector<int> &inputs, int domain);
+  // Steps that a shift cycle evaluates for these faults: the clock network, the cones of every flop's clock,
+  // reset, scan enable and scan data pins and of the scan outputs, and the data cones of the flops (and the
+  // enable cones of the clock gates) whose scan enable a fault can reach. No other cell changes what a
+  // shift loads or unloads, since every other flop's scan enable holds 1 in shift.
+  std::vector<char> shift_mask(const std::vector<int> &fault_ids);
+  void set_mask(const std::vector<char> &mask);
+
  private:
   V pin(int instance, int pin) const;
   void evaluate(int clock_level);
   void evaluate(const std::vector<int> &clock_levels);
   void edge(const std::vector<int> &clock_levels);
   void set_scan_in(const std::vector<std::string> &stream, size_t cycle);
+  void close_cone(int net, std::vector<char> &mark, bool gate_enables) const;
 };
