@@ -46,12 +46,20 @@ check-patterns-fault:
 	$(call expect_pattern_rejection,flip)
 	$(call expect_pattern_rejection,swap)
 
-# The SRAM outputs are held unknown, as the generator reads them, and the chain-test faults that the
-# generator detects only from uniform power-up states start from a cleared state.
+# The SRAM outputs are held unknown, as the generator reads them, the chain-test faults that the
+# generator detects only from uniform power-up states start from a cleared state, and the faults that it
+# classes by the test in order (scan enable faults) run serially from the chain test through the pattern
+# that decides them, or through PATTERNS_SEQUENTIAL_LIMIT: a serial run of the whole set takes about
+# 15 hours in Icarus, so a fault decided later that shows no mismatch by then stays undecided and the
+# check fails.
+PATTERNS_CLASS_TIMEOUT ?= 7200
+PATTERNS_SEQUENTIAL_LIMIT ?= 50
 check-fault-classes:
 	$(PATTERNS_PYTHON) $(PATTERNS_ROOT)/scripts/check_fault_classes.py $(PATTERNS_FAULTS) $(PATTERNS_STIL) \
 	  $(PATTERNS_NETLIST) --detected $(PATTERNS_SAMPLE) --undetected $(PATTERNS_SAMPLE) --seed $(PATTERNS_SEED) \
 	  --jobs $(PATTERNS_JOBS) --macro-x --uniform $(dir $(PATTERNS_FAULTS))uniform.txt \
+	  --sequential $(dir $(PATTERNS_FAULTS))sequential.txt --sequential-limit $(PATTERNS_SEQUENTIAL_LIMIT) \
+	  --timeout $(PATTERNS_CLASS_TIMEOUT) \
 	  --scratch $(PATTERNS_SCRATCH)/faults
 
 # CORNER DELAYS

@@ -17,6 +17,7 @@ REPORTED = 20
 CLOCK_TO_Q_NS = 1.0
 FILL = "0011"
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl])\w*$")
+CLOCK_GATE = re.compile(r"sg13g2_(s?lgcp)\w*$")
 RESET_PORT = re.compile(r"\w*rst_n$")
 
 
@@ -714,18 +715,25 @@ def write_scratch_netlist(design, chains, faults, target, clock_to_q, parallel, 
 
     # Power-up clear
     # A run with +cleared holds every flop's reset low for the first nanosecond, so that a fault that stops a
-    # clock leaves a known constant in its cells instead of an unknown one.
+    # clock leaves a known constant in its cells instead of an unknown one. In that nanosecond each clock
+    # gate's clock and enable pins are held low as well, which opens its latch to a 0, since a latch
+    # behind a stuck clock pin would otherwise keep its unknown power-up value.
     declarations.append("\n reg power_up_clear = 1'b0")
     for instance, entry in design.instances.items():
-        if not SEQUENTIAL.match(entry["cell"]):
+        if SEQUENTIAL.match(entry["cell"]):
+            held = ("RESET_B",)
+        elif CLOCK_GATE.match(entry["cell"]):
+            held = ("CLK", "GATE", "SCE")
+        else:
             continue
-        elements = edit(instance, "RESET_B")
-        if not elements or elements[0] is None:
-            continue
-        wire = f"clear_reset_{len(declarations)}"
-        declarations.append(f"\n wire {wire}")
-        assigns.append(f"\n assign {wire} = {written(elements[0])} & ~power_up_clear")
-        elements[0] = wire
+        for pin in held:
+            elements = edit(instance, pin)
+            if not elements or elements[0] is None:
+                continue
+            wire = f"clear_{pin.lower()}_{len(declarations)}"
+            declarations.append(f"\n wire {wire}")
+            assigns.append(f"\n assign {wire} = {written(elements[0])} & ~power_up_clear")
+            elements[0] = wire
 
     # Scan loads
     reads = []

@@ -344,3 +344,80 @@ def test_planted_pattern_fault_fails(renamed, clean_simulation, kind):
     assert "patterns: planted fault" in result.stdout, output(result)
     found = re.match(r"FAIL patterns \d+ of \d+, (\d+) mismatches, (\d+) unknowns", final_line(result))
     assert result.returncode == 1 and found and int(found.group(1)) > 0, output(result)
+
+
+# FAULT CLASSES IN SIMULATION
+# Every collapsed fault of the small circuit is forced in the netlist simulation of its patterns, as
+# make check-fault-classes does with a sample of the block's faults: the detected ones must give a
+# mismatch and the others none. The scan enable faults, which the generator classes by the test in
+# order, run serially from the chain test.
+
+CHECK_CLASSES = ROOT / "scripts/check_fault_classes.py"
+
+
+def check_classes(renamed, name, faults):
+    netlist, stil = renamed
+    listed = [line.split() for line in faults.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    detected = sum(1 for fields in listed if fields[3] in ("DC", "DT"))
+    return run([sys.executable, CHECK_CLASSES, faults, stil, netlist, "--detected", detected,
+                "--undetected", len(listed) - detected, "--jobs", 4, "--macro-x",
+                "--uniform", stil.parent / "uniform.txt", "--sequential", stil.parent / "sequential.txt",
+                "--timeout", 120, "--scratch", fresh(f"patterns/{name}")], timeout=900)
+
+
+@pytest.fixture(scope="module")
+def all_classes(renamed):
+    return check_classes(renamed, "classes", renamed[1].parent / "faults.txt")
+
+
+def test_every_class_agrees_in_simulation(all_classes):
+    assert all_classes.returncode == 0, output(all_classes)
+    assert final_line(all_classes).startswith("PASS fault_classes"), output(all_classes)
+    assert "ran serially in order from the chain test" in all_classes.stdout, output(all_classes)
+
+
+# The scan enable of a1 stuck at 0 is not detected by the test in order; listed as detected by the
+# chain test, the simulation must disagree.
+def test_class_check_sees_a_wrong_class(renamed, all_classes):
+    assert final_line(all_classes).startswith("PASS fault_classes"), \
+        "the classes disagree without a planted change, so a failure with one shows nothing"
+    faults = renamed[1].parent / "faults.txt"
+    lines = []
+    for line in faults.read_text().splitlines():
+        fields = line.split()
+        if fields[:4] == ["a1", "SCE", "0", "ND"]:
+            lines.append(" ".join(fields[:3] + ["DC", "0"]))
+    assert len(lines) == 1, "a1 SCE stuck-at 0 is not listed as ND"
+    folder = fresh("patterns/wrong_class_list")
+    planted = folder / "faults.txt"
+    planted.write_text("\n".join(lines) + "\n")
+    sequential = (renamed[1].parent / "sequential.txt").read_text()
+    assert re.search(r"^a1 SCE 0 \d+$", sequential, re.M), "a1 SCE stuck-at 0 is not in sequential.txt"
+    # Listed as detected by the chain test, its test in order ends at pattern 0.
+    (folder / "sequential.txt").write_text(re.sub(r"^a1 SCE 0 \d+$", "a1 SCE 0 0", sequential, flags=re.M))
+    (folder / "uniform.txt").write_text((renamed[1].parent / "uniform.txt").read_text())
+    netlist, stil = renamed
+    result = run([sys.executable, CHECK_CLASSES, planted, stil, netlist, "--detected", 1, "--undetected", 0,
+                  "--jobs", 1, "--macro-x", "--uniform", folder / "uniform.txt", "--sequential",
+                  folder / "sequential.txt", "--timeout", 120, "--scratch", fresh("patterns/wrong_class")])
+    assert result.returncode == 1, output(result)
+    assert "disagrees: a1/SCE stuck-at 0 listed DC" in result.stdout, output(result)
+
+
+# A fault of the test in order that the limit cuts short, with no mismatch by then, is undecided and the
+# check fails.
+def test_class_check_fails_on_an_undecided_fault(renamed, all_classes):
+    assert final_line(all_classes).startswith("PASS fault_classes"), \
+        "the classes disagree without a limit, so a failure with one shows nothing"
+    netlist, stil = renamed
+    folder = fresh("patterns/undecided_list")
+    lines = [line for line in (stil.parent / "faults.txt").read_text().splitlines()
+             if line.split()[:4] == ["a1", "SCE", "0", "ND"]]
+    assert len(lines) == 1, "a1 SCE stuck-at 0 is not listed as ND"
+    (folder / "faults.txt").write_text(lines[0] + "\n")
+    result = run([sys.executable, CHECK_CLASSES, folder / "faults.txt", stil, netlist, "--detected", 0,
+                  "--undetected", 1, "--jobs", 1, "--macro-x", "--sequential", stil.parent / "sequential.txt",
+                  "--sequential-limit", 2, "--timeout", 120, "--scratch", fresh("patterns/undecided")])
+    assert result.returncode == 1, output(result)
+    assert "undecided: a1/SCE stuck-at 0 listed ND" in result.stdout, output(result)
+    assert re.search(r"FAIL fault_classes 0 of 1 agree, 0 disagree, 1 undecided", result.stdout), output(result)
