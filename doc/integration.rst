@@ -363,24 +363,36 @@ bits. No output strobe is masked.
 The set is the chain test and 1,787 capture patterns, 1,620 of them on ``core_clk`` and 167 on ``cam_clk``.
 A load with its unload takes 701 periods and a capture 5, so the set takes 1,263,024 periods, 63.2 ms at
 20 MHz. Every pin of every standard cell and the logic side of every macro pin carries both stuck-at faults
-(279,264, or 167,936 after collapsing by equivalence). The classes, as ``make atpg`` gives them (run 029):
+(279,264, or 167,936 after collapsing by equivalence). The classes, as ``make atpg`` gives them (run 031,
+which simulates the scan enable faults through the whole test in order; run 029 had them through eight
+patterns):
 
 ==========================================  ===========  ==========
 class                                       faults       collapsed
 ==========================================  ===========  ==========
-detected by the chain test                  51,726       41,128
-detected by capture patterns                168,226      92,629
+detected by the chain test                  52,869       42,111
+detected by capture patterns                167,696      92,139
 untestable, tied by a test-mode constant    9,797        4,901
 untestable, proven redundant                11,420       10,870
 blocked by a macro (undetected)             35,974       16,756
 aborted (undetected)                        408          170
-not detected                                1,713        1,482
+not detected                                1,100        989
 ==========================================  ===========  ==========
 
-Fault coverage is 78.76% and test coverage 85.24% (detected over all faults but the tied and redundant
+Fault coverage is 78.98% and test coverage 85.47% (detected over all faults but the tied and redundant
 ones). The redundant faults are mostly the flops' unconnected ``Q_N`` outputs (10,290). The faults blocked by
 a macro lie at the SRAM pins or in logic that only the SRAM pins see, and the undetected faults are stuck-at-0
-faults of scan enables, which break the shift in a way that an unknown power-up state hides.
+faults of scan enables: with its scan enable stuck, a flop captures its data input in every shift cycle
+instead of shifting, and no definite wrong value reaches a scan output or a strobed output (for 544 of the 882
+flops concerned that input reads only SRAM outputs, run 031). ``build/atpg/sequential.txt`` lists every scan enable
+fault with the pattern that decides it; a simulation that checks one must run the test in order from the
+chain test to that pattern, since a broken shift carries state from one pattern into the next.
+
+``make check-fault-classes`` forces faults drawn from the list in the same netlist simulation (run 031,
+seed 1): 200 of 200 drawn from the detected classes give a mismatch, and 194 of 200 drawn from the other
+classes give none; no drawn fault disagrees. The other six are scan enables stuck at 0 listed as not detected,
+which the check runs serially in order and which show no mismatch through pattern 250 of 1,787; the whole set
+was not run for them (about 7.6 hours a fault), so they are undecided and the check fails.
 
 ``make check-patterns`` ran the whole set once through the final netlist in Icarus with the kit's cell and
 SRAM models, from the STIL file through the scan ports: 1,788 patterns, 1,263,024 cycles, no mismatch and no

@@ -49,9 +49,9 @@ check-patterns-fault:
 # The SRAM outputs are held unknown, as the generator reads them, the chain-test faults that the
 # generator detects only from uniform power-up states start from a cleared state, and the faults that it
 # classes by the test in order (scan enable faults) run serially from the chain test through the pattern
-# that decides them, or through PATTERNS_SEQUENTIAL_LIMIT: a serial run of the whole set takes about
-# 15 hours in Icarus, so a fault decided later that shows no mismatch by then stays undecided and the
-# check fails.
+# that decides them, or through PATTERNS_SEQUENTIAL_LIMIT: a serial run of the whole set would take
+# about 7.6 hours a fault in Icarus (46 cycles per second with six jobs at once, run 031), so a fault
+# decided later that shows no mismatch by then stays undecided and the check fails.
 PATTERNS_CLASS_TIMEOUT ?= 7200
 PATTERNS_SEQUENTIAL_LIMIT ?= 50
 check-fault-classes:

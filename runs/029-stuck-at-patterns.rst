@@ -151,6 +151,10 @@ yet confirmed: a new draw with the changed check, and a decision on how a shift-
 over the whole set (about 1.5 h a fault serially), are open.
 
 
+Run 031 later simulated the scan enable faults through the whole test in order, which changed the class of
+1,474 collapsed faults and the coverage figures, and ran a new draw of 200 and 200 faults with the changed
+check. The figures above are this run's.
+
 What was not run
 ----------------
 

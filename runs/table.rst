@@ -36,4 +36,5 @@ run  change                                 stage  WNS func/shift/bist (ns)  TNS
 027  release 1.1, ECO by one constant       final  +0.16 / +0.37 / +0.16     0              +0.10      0         0    709,354     57.0%
 029  stuck-at patterns of release 1.1       atpg   n/r                       n/r            n/r        n/r       n/r  n/r         n/r
 030  release 1.2, clean checkout            final  +0.16 / +0.37 / +0.16     0              +0.10      0         0    709,354     57.0%
+031  scan enable faults in order, classes   atpg   n/r                       n/r            n/r        n/r       n/r  n/r         n/r
 ===  =====================================  =====  ========================  =============  =========  ========  ===  ==========  ===========

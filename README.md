@@ -43,7 +43,7 @@ ECO's placement check. Nothing is pending (see Release 1.1).
 | routing, antennas | no violation | 0 router violations, routing and antenna checks pass | sign-off, run 027 |
 | slew, capacitance, fanout | Liberty and SDC limits | all met | sign-off, run 027 |
 | scan | 8 chains shift through the final netlist | 8 of 8 chains, 5,145 of 5,145 flops | `make check-scan`, run 027 |
-| scan patterns | stuck-at patterns through the final netlist's scan ports, aim 95% test coverage | 85.24% test coverage, 78.76% fault coverage (aim missed, see Status); chain test and 1,787 capture patterns, 63.2 ms at 20 MHz; all 1,788 patterns through the netlist with 0 mismatches; fault classes checked for the detected classes, open for the others | `make atpg`, `make check-patterns`, run 029 |
+| scan patterns | stuck-at patterns through the final netlist's scan ports, aim 95% test coverage | 85.47% test coverage, 78.98% fault coverage (aim missed, see Status); chain test and 1,787 capture patterns, 63.2 ms at 20 MHz; all 1,788 patterns through the netlist with 0 mismatches; fault classes: 394 of 400 drawn agree, 0 disagree, 6 undecided (check fails, see Status) | `make atpg`, `make check-patterns`, `make check-fault-classes`, runs 029 and 031 |
 | BIST | all 14 macros pass on the final netlist, a planted fault caught | pass in 5,139 cycles, stuck bit caught | `make check-bist`, run 027 |
 | four-state reset | no control output unknown after reset | 0 unknown samples | `make check-reset-x`, run 027 |
 | reset handshake | no transfer or early clear when the two-bit reset step is seen as 00 or 11 | pass, 648 of 972 steps glitched | `make check-reset-handshake`, run 027 |
@@ -116,17 +116,19 @@ Open:
   ECO).
 - The ECO's patch step routes the wide-rule clock nets again as a whole: routing only its own nets left 93
   clock nets in pieces (run 027). The cause inside the detailed router was not found.
-- The stuck-at patterns reach 85.24% test coverage, short of the 95% aim (run 029). 12.9% of all faults lie
+- The stuck-at patterns reach 85.47% test coverage, short of the 95% aim (run 031). 12.9% of all faults lie
   at the SRAM pins or in logic seen only through them; a test wrapper at the macro pins (about 2,900 cells)
-  would make them testable, and it is not part of this release. 1,713 faults on scan enables stay
-  undetected, because the chain test starts from an unknown power-up state.
+  would make them testable, and it is not part of this release. 1,100 faults on scan enables stay
+  undetected when the test runs in order from an unknown power-up state (989 collapsed; 544 of the 882 flops
+  concerned take data only from SRAM outputs).
 - `make signoff` runs the chain test and the first 63 capture patterns through the netlist; the whole set
   ran once (run 029). At-speed (transition) patterns were not generated.
-- The fault-class check disagreed with the generator on 8 of 210 faults of the undetected classes (run 029).
-  The check now holds the SRAM outputs unknown and runs a shift-breaking fault serially through the first
-  nine patterns, and those 8 then agree, but a new 200 and 200 draw with the changed check was not run, and a
-  shift-breaking fault is not run through the whole set. Until then the coverage is the generator's own
-  figure.
+- The fault-class check does not pass (run 031): of 400 drawn faults 394 agree with the netlist simulation and
+  none disagrees, but six scan enables stuck at 0, listed as not detected, are undecided. The generator
+  classes such a fault by the whole test run in order, and the check must run it serially from the chain
+  test; the six show no mismatch through pattern 250 of 1,787, and the whole set would take about 7.6 hours a
+  fault in Icarus, which was not run. Until then the coverage rests on the generator's own figure for the
+  989 collapsed faults of that kind.
 - Capture with layout delays was not simulated: Icarus leaves out the kit flop model's clock-to-output arc
   with `SCE` low, so captures race in the SDF runs (run 029).
 - The ECO's `scan_en` step judges the bound on its own extraction, which put every scan enable path above
@@ -180,6 +182,15 @@ patterns with their coverage (run 029) and settles the camera-reset case that th
   check passing, the chain test and 63 capture patterns through the netlist with 0 mismatches. `signoff run
   signoff/evr.toml --release` on that layout: **SIGNOFF PASS evr: 32 passed**. The final DEF and netlist equal
   release 1.1's (SHA-256 `936a67ac...` and `5a700bbb...`).
+
+After release 1.2, with the same netlist, layout and STIL file (run 031): the generator simulates the scan
+enable faults through the whole test in order from power-up instead of through eight patterns each from an
+unknown state, and lists them in `sequential.txt` with the pattern that decides each; 1,474 collapsed faults
+change class, all of them scan enable faults, and test coverage rises from 85.24% to 85.47%. `make atpg` now
+allows 4,800 s (2,608 s on 8 threads). `make check-fault-classes` runs those faults serially in order through
+their deciding pattern, at most pattern 50, and gives 394 of 400 agreeing, 0 disagreeing and 6 undecided
+(FAIL); see Status. The generator's tests in CI now force every fault of the small circuit in the same check
+(349 of 349 agree) and see a wrong class and an undecided fault fail.
 
 ## Release 1.1
 
