@@ -24,7 +24,10 @@ Command: ``build/atpg/bin2/evr_atpg_b --model build/atpg/evr.model --config atpg
 build/atpg_seq2 --seed 1 --threads 8 --time-limit 9000``, the binary of ``make atpg-bin`` built from commit
 6cec60a and the model that ``make atpg`` writes from the final netlist, so the same run as ``make atpg`` at
 that commit but for the time limit. It took 2,608.5 s on 8 threads, of which 2,395 s went to the scan enable
-faults (``make atpg`` now allows 4,800 s). The STIL file is byte for byte the one of run 029 and of
+faults (``make atpg`` now allows 4,800 s). ``make atpg`` itself, run afterwards at commit a0ecfce beside a
+one-job pattern simulation, took 3,259.8 s and wrote the same STIL, fault list, ``sequential.txt``,
+``uniform.txt`` and ``undetected.txt`` byte for byte, and the same report but for its run time; its
+``views/evr.stil.gz`` equals the committed one (SHA-256 ``44a4f96b236c221bff48f29843c22c9bf932a65605037c3d3d1c25ef26c9e2ff``). The STIL file is byte for byte the one of run 029 and of
 ``views/evr.stil.gz`` (SHA-256 ``29220aec5f2810f8f9523e53708a8a6c769243d6d84fa58f612ab1e5ae5eb9e1``), and
 ``uniform.txt`` is unchanged.
 
@@ -106,4 +109,5 @@ What was not run
 ----------------
 
 - No scan enable fault listed as not detected was simulated in the netlist through the whole set.
-- ``make atpg`` itself was not run at this commit; the run above used its binary and model.
+- ``make signoff`` and a release run were not repeated: the netlist, the layout and the STIL view did not
+  change.

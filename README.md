@@ -186,8 +186,9 @@ patterns with their coverage (run 029) and settles the camera-reset case that th
 After release 1.2, with the same netlist, layout and STIL file (run 031): the generator simulates the scan
 enable faults through the whole test in order from power-up instead of through eight patterns each from an
 unknown state, and lists them in `sequential.txt` with the pattern that decides each; 1,474 collapsed faults
-change class, all of them scan enable faults, and test coverage rises from 85.24% to 85.47%. `make atpg` now
-allows 4,800 s (2,608 s on 8 threads). `make check-fault-classes` runs those faults serially in order through
+change class, all of them scan enable faults, and test coverage rises from 85.24% to 85.47%. `make atpg`, part of
+`make signoff`, now allows 4,800 s and took 2,608 s and 3,260 s on 8 threads in run 031's two runs (12 min in
+run 030), with the same output byte for byte. `make check-fault-classes` runs those faults serially in order through
 their deciding pattern, at most pattern 50, and gives 394 of 400 agreeing, 0 disagreeing and 6 undecided
 (FAIL); see Status. The generator's tests in CI now force every fault of the small circuit in the same check
 (349 of 349 agree) and see a wrong class and an undecided fault fail.
