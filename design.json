@@ -13,6 +13,7 @@
     "rtl/evr_issue.sv",
     "rtl/evr_lane.sv",
     "rtl/evr_link_in.sv",
+    "rtl/evr_link_stop.sv",
     "rtl/evr_queue_ctrl.sv",
     "rtl/evr_rate.sv",
     "rtl/evr_reset_handshake.sv",

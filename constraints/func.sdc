@@ -99,17 +99,18 @@ set_output_delay {*}$cam_arrival -max $budget [get_ports {scan_out[7]}]
 set_output_delay {*}$cam_arrival -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
-# core_rst_n and cam_rst_n are asynchronous and feed only the two-flop reset synchronizers (every register of
-# their domain in test mode, through the bypass). Bound the pin-to-register delay in place of recovery, and cut
+# core_rst_n and cam_rst_n are asynchronous and feed only two-flop synchronizers: each its own domain's reset
+# synchronizer, and core_rst_n also the camera domain's, which stops the camera link ahead of a core reset (every
+# register of their domain in test mode, through the bypass). Bound the pin-to-register delay in place of recovery, and cut
 # removal, which has no meaning for a pin that is not clocked.
 set reset_ports [get_ports {core_rst_n cam_rst_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # CLOCK CROSSINGS
-# core_clk and cam_clk are asynchronous and meet only in the ingress and status FIFOs: Gray pointers and reset
-# handshakes into two-flop synchronizers, and FIFO words that are read only after their pointer has been
-# synchronized. Each crossing is bounded below the shorter source period, so that the bits of one pointer arrive
+# core_clk and cam_clk are asynchronous and meet only in two-flop synchronizers and in FIFO words: the Gray
+# pointers and reset handshakes of the ingress and status FIFOs, the memory test's reset request and the camera
+# link's stop acknowledge, and FIFO words that are read only after their pointer has been synchronized. Each crossing is bounded below the shorter source period, so that the bits of one pointer arrive
 # within a cycle of each other, and hold is cut because the two clocks have no fixed phase.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]

@@ -66,6 +66,9 @@ module evr (
   logic                        core_logic_rst_n;
   logic                        core_domain_rst_n;
   logic                        soft_reset;
+  logic                        link_stop;
+  logic                        link_stopped;
+  logic                        link_stopped_core;
 
   logic                        link_push;
   logic [31:0]                 link_word;
@@ -105,12 +108,15 @@ module evr (
   logic [15:0]                 bist_result;
 
   // RESETS
+  // A core reset stops the camera link first: the camera domain samples the core reset pin (and the memory
+  // test's request) itself, refuses words, and reports it back, and only then is the core logic reset.
   evr_reset_sync u_cam_reset (
     .clk          (cam_clk),
     .pin_rst_n    (cam_rst_n),
     .test_mode    (test_mode),
     .scan_enable  (scan_en),
     .soft_reset   (1'b0),
+    .peer_stopped (1'b0),
     .stop         (cam_stop),
     .rst_n        (cam_logic_rst_n),
     // verilator lint_off PINCONNECTEMPTY
@@ -118,15 +124,36 @@ module evr (
     // verilator lint_on PINCONNECTEMPTY
   );
 
-  evr_reset_sync u_core_reset (
+  evr_reset_sync #(
+    .WAIT_PEER (1'b1)
+  ) u_core_reset (
     .clk          (core_clk),
     .pin_rst_n    (core_rst_n),
     .test_mode    (test_mode),
     .scan_enable  (scan_en),
     .soft_reset   (soft_reset),
+    .peer_stopped (link_stopped_core),
     .stop         (core_stop),
     .rst_n        (core_logic_rst_n),
     .domain_rst_n (core_domain_rst_n)
+  );
+
+  evr_link_stop u_link_stop (
+    .clk             (cam_clk),
+    .rst_n           (cam_logic_rst_n),
+    .test_mode       (test_mode),
+    .core_pin_rst_n  (core_rst_n),
+    .core_soft_reset (soft_reset),
+    .link_stop       (link_stop),
+    .stopped         (link_stopped)
+  );
+
+  evr_sync #(
+    .WIDTH (1)
+  ) u_link_stopped_sync (
+    .clk (core_clk),
+    .d   (link_stopped),
+    .q   (link_stopped_core)
   );
 
   // CAMERA LINK AND INGRESS FIFO
@@ -138,6 +165,7 @@ module evr (
     .cam_valid   (cam_valid),
     .cam_data    (cam_data),
     .cam_ready   (cam_ready),
+    .link_stop   (link_stop),
     .fifo_active (ingress_write_active),
     .fifo_level  (ingress_level),
     .fifo_push   (link_push),

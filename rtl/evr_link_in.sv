@@ -7,6 +7,7 @@ module evr_link_in #(
   input  logic                   cam_valid,
   input  logic [31:0]            cam_data,
   output logic                   cam_ready,
+  input  logic                   link_stop,    // a core reset is on its way: refuse words
   input  logic                   fifo_active,
   input  logic [$clog2(DEPTH):0] fifo_level,
   output logic                   fifo_push,
@@ -43,14 +44,15 @@ module evr_link_in #(
 
   // READY FLAG
   // Ready for the next edge needs room for the word in the link register and for one more word
-  // taken at the edge now ahead, because the pin is not looked at before the flop.
+  // taken at the edge now ahead, because the pin is not looked at before the flop. A core reset on its
+  // way drops the flag before the core logic is reset.
   assign claimed = SUM_BITS'(fifo_level) + SUM_BITS'(fifo_push) + SUM_BITS'(ready_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= fifo_active & (claimed < SUM_BITS'(DEPTH));
+      ready_q <= fifo_active & ~link_stop & (claimed < SUM_BITS'(DEPTH));
     end
   end
 
