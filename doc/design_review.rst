@@ -102,11 +102,15 @@ Second review
        middle of a cycle while MEN is high. The macro then sees a changed address or data inside its setup and
        hold window and writes a wrong entry into a remap, record or rate table that must survive the reset.
      - high
-     - Each reset is synchronized on assertion as well as release. In the first cycle of a core reset every
-       port refuses transfers and every MEN is forced low, and the logic is reset one cycle later. On release
-       the logic leaves reset first and MEN follows. The FIFOs reset by a handshake between the domains.
+     - Each reset is synchronized on assertion as well as release. In the first cycle of a core reset the
+       channels refuse transfers and every MEN is forced low, and the camera domain, which samples the core
+       reset through its own synchronizer, drops ``cam_ready`` and reports back. The core logic is reset only
+       after that report. On release the logic leaves reset first and MEN follows. The FIFOs reset by a
+       handshake between the domains.
      - test=reset (each reset alone and both overlapping in mid-traffic, tables read back after the reset, a
-       word in the first cycle after each reset ends)
+       word in the first cycle after each reset ends); test=corereset (core resets and BIST starts at many
+       phases with the link busy: ``cam_ready`` within its bound, no word taken once the core logic is in
+       reset)
    * - S2
      - A move was skipped whenever its barrier was not fully acknowledged before the next barrier. A core that
        stays overloaded keeps its queue nearly full, so its acknowledge always comes after the next barrier and

@@ -275,13 +275,17 @@ Resets
 
 Both resets are active low and asynchronous at the pins, and each is synchronized in its own domain on
 assertion and on release. The chip must keep a domain's clock running for at least 8 cycles while its
-reset is low. Either reset can be asserted alone. Transfers resume only after both domains are out of
+reset is low, and may stop it after that until the reset is released. Either reset can be asserted alone. Transfers resume only after both domains are out of
 reset and each side of the two FIFOs has seen the other's release (see "Interface of the event router",
 Resets).
 
-On a core reset the core side refuses every transfer in the first cycle of the synchronized reset, and the
-core logic is reset one cycle later. On release the logic leaves reset first. ``cam_ready`` falls within
-four cycles of either reset pin. The ports meanwhile behave as follows.
+On a core reset the channels refuse transfers in the first cycle of the synchronized reset, and the camera
+domain, which samples ``core_rst_n`` through its own synchronizer, drops ``cam_ready`` and reports back. The
+core logic is reset only after that report, so no word is taken at the camera link once the core logic is in
+reset. A core reset (and a BIST start) therefore completes only while ``cam_clk`` runs or ``cam_rst_n`` is low.
+On release the logic leaves reset first. ``cam_ready`` is low within 4 ``cam_clk`` cycles of either reset pin,
+every ``chN_valid`` within 4 ``core_clk`` cycles of ``core_rst_n``, and ``st_valid`` within 4 ``cam_clk``
+cycles of ``cam_rst_n`` and 8 of ``core_rst_n``. The ports meanwhile behave as follows.
 
 ==========================  ======================================  ======================================
 port                        ``cam_rst_n`` low alone                 ``core_rst_n`` low alone
@@ -298,7 +302,10 @@ After power-up the outputs of a domain are unknown until its reset has been low 
 clock. A word offered in the first cycle after a reset ends is accepted as soon as ``cam_ready`` is high.
 
 A neuron core that is reset after it has taken a barrier marker never acknowledges it. The host must then
-write a 1 to that core's bit of ``ACK_STATE`` while the core is held in reset, or balancing moves wait.
+write a 1 to that core's bit of ``ACK_STATE`` while the core is held in reset, or balancing moves wait. The write
+cannot pass an event that waits for the held core's queue, so the host first stops events on the link and waits
+for the answer of a read sent after them, with the core still taking words, and only then holds the core in reset
+for the write.
 
 Test
 ----
@@ -424,10 +431,11 @@ All 14 SRAMs are tested at once at ``core_clk`` through their BIST ports with Ma
 2. Raise ``bist_start``. The sequencer takes it through a two-flop synchronizer, so the check holds it high
    for four cycles. A rising edge during a run or with ``test_mode`` low is ignored.
 3. During the run ``cam_ready`` and every ``chN_valid`` are low, and words in the FIFOs, the pipeline and
-   the queues are lost.
-4. ``bist_done`` rises 5,139 ``core_clk`` cycles after ``bist_start`` (44.7 us at 8.695 ns) and stays high.
-   ``bist_fail`` is then valid, and ``BIST_RESULT`` holds a flag for each macro until the next start or a
-   core reset.
+   the queues are lost. ``cam_clk`` must run, or ``cam_rst_n`` be held low, because the core logic is reset
+   only after the camera link has stopped.
+4. ``bist_done`` is first high at the 5,138th ``core_clk`` edge after the first edge that samples
+   ``bist_start`` high (44.7 us at 8.695 ns). ``bist_fail`` is then valid, and ``BIST_RESULT`` holds a flag
+   for each macro. All three stay until the next start or a core reset, and a core reset during a run ends it.
 5. The tables are undefined after the run, and routing is disabled, so the host configures the block again.
 
 ``make check-bist`` ran this on the final netlist of run 021: all macros passed in 5,139 cycles, and a stuck

@@ -292,8 +292,8 @@ A count never reads the memory's contents from before a reset or a barrier.
 Event routing
 -------------
 
-An event is routed only while ``CONTROL.route_enable`` is set. Otherwise it is dropped, counted in
-``EVENTS_DROPPED``, and changes nothing else. After a core reset routing is disabled, so the host configures
+An event is routed only while ``CONTROL.route_enable`` is set. Otherwise it is dropped and counted in
+``EVENTS_DROPPED``. Like any event it still aborts an open packet, and it changes nothing else. After a core reset routing is disabled, so the host configures
 the tables first.
 
 For a routed event the block:
@@ -307,7 +307,9 @@ A record that is not valid, or uncorrectable, gives no word. ``EVENTS_ROUTED`` c
 
 Latency from the core-side ingress register to the queue write is at most 8 ``core_clk`` cycles when no
 queue is full and no earlier event needs a second crossbar cycle. This includes the event that opens a
-timestep. Throughput is one event per core cycle when every event's targets go to different cores, which
+timestep. The ingress register is not seen at the ports, and there the event that opens a timestep leaves one
+``core_clk`` cycle later than it would without the tick change, because its barrier token takes the ingress
+register in the cycle before it. Throughput is one event per core cycle when every event's targets go to different cores, which
 covers one event per ``cam_clk`` cycle at full fan-out. An event takes as many crossbar cycles as its largest
 number of targets on one core.
 
@@ -370,7 +372,8 @@ core once every core has acknowledged that timestep's marker.
 
 - The hottest region of a timestep is the region with the highest count among events whose remap entry was not
   pinned. On each such event the region's whole count in the timestep, pinned events included, is compared with
-  the hottest region's count at its last unpinned event, and only a greater count replaces it, so on a tie the
+  the hottest region's count at its last unpinned event (that event included), and only a greater count
+  replaces it, so on a tie the
   region that reached that count first wins.
 - The load of core N is the number of event words written into queue N in the timestep, saturating at 65,535.
   The least-loaded core is the one with the smallest load, the lowest index on a tie.
@@ -378,7 +381,11 @@ core once every core has acknowledged that timestep's marker.
   and ``SNAPSHOTS_SKIPPED`` counts it.
 - With a snapshot taken at marker t, ``need[N]`` is set to the markers of core N written or handed over but not
   acknowledged, marker t included. Each acknowledge of core N lowers ``need[N]``. When every ``need[N]`` is zero,
-  the move (hottest region to least-loaded core) is ready.
+  the move (hottest region to least-loaded core) is ready. With the last acknowledge sampled at ``core_clk``
+  edge E, a barrier whose slot ends at edge E+2 or later finds the move ready, or a snapshot without a move
+  released, and one whose slot ends at edge E+1 or earlier finds the old state. An ``ACK_STATE`` read whose slot
+  ends at edge E+2 or later shows bit 9 set, and bit 8 of a snapshot without a move clears for a read whose slot
+  ends at edge E+3 or later.
 - A ready move is applied in the slot of the next barrier. It writes only the replica bits of the region's remap
   entry, and ``MOVES_APPLIED`` counts it. Events after that barrier use the new replica, so no timestep sees a
   region served by two replicas. The snapshot is then released.
@@ -392,13 +399,17 @@ core once every core has acknowledged that timestep's marker.
   that later passes its count becomes the hottest and clears the block. More events to the blocked region keep
   it blocked. The block counts in ``MOVES_CANCELLED`` only at a barrier that takes a snapshot. This keeps a
   region that the host pins during its hottest timestep in place.
+- A snapshot that carries no move because its region was blocked is held until every core has acknowledged, like
+  a timestep without an unpinned event. A later ``REMAP_WRITE`` to that region neither cancels nor counts.
 - While ``balance_enable`` is clear no snapshot is taken, nothing is counted in ``SNAPSHOTS_SKIPPED``, and a ready
   move is dropped at the next barrier without being counted.
 
 A core must acknowledge a marker within 8 ``core_clk`` cycles of taking it, or not at all if it is reset in
 between. A core that is reset after taking a marker never acknowledges it, so its ``outstanding`` stays one too
-high. Moves then wait, or come one barrier late, until the host clears the count. The host writes a 1 to that
-core's bit of ``ACK_STATE`` while it holds the core in reset, and only then. The write sets ``outstanding[N]`` to
+high. Moves then wait, or come one barrier late, until the host clears the count by writing a 1 to that core's
+bit of ``ACK_STATE`` while it holds the core in reset, and only then. The write cannot pass an event that waits
+for the held core's queue, so the host first stops events on the link and waits for the answer of a read sent
+after them, with the core still taking words, and only then holds the core in reset for the write. The write sets ``outstanding[N]`` to
 zero and lowers ``need[N]`` by the old ``outstanding[N]``, so markers still in the queue keep their need. A core
 reset of the router clears every count, and acknowledges that arrive while it is in reset are ignored. With the
 8-cycle rule and a reset of at least 8 cycles, an acknowledge from before a router reset can never count for a
@@ -428,8 +439,9 @@ ahead of the read.
    * - 1
      - ``ACK_STATE``
      - rw
-     - read: bits 7:0 cores with ``outstanding`` above zero, bit 8 snapshot pending, bit 9 move ready; write:
-       a 1 in bit N sets ``outstanding[N]`` to zero and lowers ``need[N]`` by the old ``outstanding[N]``
+     - read: bits 7:0 cores with ``outstanding`` above zero, bit 8 snapshot pending, bit 9 move ready, bits 15:10
+       read 0; write: a 1 in bit N sets ``outstanding[N]`` to zero and lowers ``need[N]`` by the old
+       ``outstanding[N]``
    * - 2
      - ``BIST_RESULT``
      - ro
@@ -437,7 +449,7 @@ ahead of the read.
    * - 3
      - ``TICK``
      - ro
-     - bits 9:0 tick of the last routed event, bit 10 tick known
+     - bits 9:0 tick of the last routed event, bit 10 tick known, bits 15:11 read 0
    * - 4
      - ``EVENTS_ROUTED``
      - ro
@@ -487,6 +499,9 @@ ahead of the read.
      - ro
      - answers and rate reports dropped (status FIFO without room, or in reset)
 
+Bits that no field names read 0. An ``ACK_STATE`` read shows each of bits 7:0 as it was in some cycle between
+the request's transfer on the link and its answer.
+
 Macro index for the BIST flags: 0 remap table, 1 rate table, 2 to 5 banks 0 to 3, 6 to 13 queues 0 to 7.
 
 Status stream
@@ -503,23 +518,24 @@ Bits 31:28 of a status word give its type.
      - Bits 27:0
    * - 1
      - remap entry
-     - 23:16 region, 15:0 entry
+     - 23:16 region, 15:0 entry, 27:24 read 0
    * - 2
      - record
      - 27 uncorrectable, 26 corrected, 25:0 record data after correction (as stored when uncorrectable)
    * - 3
      - rate count
-     - 23:16 region, 15:0 count
+     - 23:16 region, 15:0 count, 27:24 read 0
    * - 4
      - register
-     - 19:16 address, 15:0 value
+     - 19:16 address, 15:0 value, 27:20 read 0
    * - 5
      - rate report
      - 27 an unpinned event was routed in the timestep, 26:24 least-loaded core, 23:16 hottest region, 15:0 its
-       count at its last unpinned event (region and count read 0 when bit 27 is 0)
+       count at its last unpinned event, that event included (region and count read 0 when bit 27 is 0)
 
-Rate reports are sent whether balancing is on or not. Answers leave in the order of their requests. A read request waits in the pipeline until the status FIFO has
-room for its answer, so an answer is never dropped while the camera domain is running. Rate reports never hold
+Rate reports are sent whether balancing is on or not. Answers and rate reports leave in the order of their slots.
+The status FIFO holds 16 words behind the ``st_data`` output register. A read request waits in the pipeline until
+the status FIFO has room for its answer, so an answer is never dropped while the camera domain is running. Rate reports never hold
 the pipeline. A report that finds no room is dropped and counted.
 
 A read that waits for room also holds every word behind it, so the camera link stops (``cam_ready`` low) until
@@ -546,8 +562,7 @@ Requests that meet
      - The host's write wins and the move is cancelled. A move applied earlier is overwritten by a later host
        write, in arrival order.
    * - Pinning the region that is hottest in the current timestep
-     - Events after the pinning write are not counted for the hot region. Events before it are, so a later host
-       write (which cancels the move) is needed to keep the region in place.
+     - The pinning write blocks the region's move, so the region stays in place.
    * - Barrier with a full queue
      - The barrier waits until all eight queues have room. Events behind it wait, and the camera link backs up.
    * - An event whose target queue is full
@@ -570,11 +585,14 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and are synchronized in their own domain on assertion as well as on
-release. Each clock must run for at least 8 cycles while its reset is low. In test mode the synchronizers are
-bypassed.
+release. Each clock must run for at least 8 cycles while its reset is low, and may then stop until the reset is
+released. In test mode the synchronizers are bypassed.
 
 On a core reset, the core side first refuses every transfer (``cam_ready`` and every ``chN_valid`` low) and
-stops every memory access, and one cycle later the core logic is reset. A reset of either domain resets both
+stops every memory access. The camera domain samples ``core_rst_n`` through a synchronizer of its own and reports
+back when ``cam_ready`` is low, and only then is the core logic reset, so no word is taken at the camera link
+once the core logic is in reset. A core reset or a BIST start therefore resets the core logic only while
+``cam_clk`` runs or ``cam_rst_n`` is low. A reset of either domain resets both
 sides of both FIFOs by a handshake. The side that is not in reset stops its transfers before either side clears
 a pointer that is not zero, and neither side accepts a transfer until both domains are out of reset and each side has seen the
 other's release.
@@ -614,9 +632,28 @@ other's release.
      - kept
      - cleared
 
-``cam_ready`` falls within four cycles of the reset pin. Words accepted before it falls and status words
-already pushed may be lost, and ``st_valid`` may fall without a transfer. Until a reset has been low for four
-cycles of its clock after power-up, the outputs of that domain are unknown. A word offered in the first cycle
+The outputs fall within these bounds of the reset pin's falling edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Output
+     - ``cam_rst_n``
+     - ``core_rst_n``
+   * - ``cam_ready``
+     - 4 ``cam_clk`` cycles
+     - 4 ``cam_clk`` cycles
+   * - ``st_valid``
+     - 4 ``cam_clk`` cycles
+     - 8 ``cam_clk`` cycles
+   * - ``chN_valid``
+     - not affected
+     - 4 ``core_clk`` cycles
+
+Words accepted before ``cam_ready`` falls and status words already pushed may be lost, and ``st_valid`` may fall
+without a transfer. Until a reset has been low for four cycles of its clock after power-up, the outputs of that
+domain are unknown. A word offered in the first cycle
 after a reset ends is accepted as soon as ``cam_ready`` is high, and it is handled like any other word.
 
 Test
@@ -626,12 +663,18 @@ Scan uses ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``, with eight c
 7 on ``cam_clk``). In test mode the reset synchronizers pass the reset pins through.
 
 Memory BIST runs at ``core_clk`` on all 14 macros at once through their BIST ports. A rising edge of
-``bist_start`` while ``test_mode`` is high starts it. The core logic is held in reset for the whole run, so
-``cam_ready`` and every ``chN_valid`` are low. Each macro is run through March C- (write 0; up: read 0 write 1;
-up: read 1 write 0; down: read 0 write 1; down: read 1 write 0; read 0) with solid data backgrounds, on both
-ports of the two-port macros. The run takes about 5,140 ``core_clk`` cycles (512 addresses and 10 operations each). On the two-port
-macros every read uses both ports at the same address, and the writes use port B in elements 1, 3 and 4 and port
-A in elements 2 and 5. At the end ``bist_done`` rises and stays high, ``bist_fail`` shows whether any macro
-failed, and ``BIST_RESULT`` holds the flags until the next start or a core reset. A rising ``bist_start`` during
-a run, or with ``test_mode`` low, is ignored. The tables are then
-undefined and routing is disabled, so the host configures them again.
+``bist_start`` while ``test_mode`` is high starts it, and a rising edge during a run, or with ``test_mode`` low,
+is ignored. The core logic is held in reset for the whole run by the order of a core reset, so every
+``chN_valid`` is low, ``cam_ready`` is low within 3 ``core_clk`` and 4 ``cam_clk`` cycles of ``bist_start``, and
+no word is taken at the camera link once the core logic is in reset.
+
+Each macro is run through March C- (write 0; up: read 0 write 1; up: read 1 write 0; down: read 0 write 1; down:
+read 1 write 0; read 0) with solid data backgrounds, on both ports of the two-port macros, 512 addresses and 10
+operations each. On the two-port macros every read uses both ports at the same address, and the writes use port
+B in elements 1, 3 and 4 and port A in elements 2 and 5.
+
+``bist_done`` is first high at the 5,138th ``core_clk`` edge after the first edge that samples ``bist_start``
+high. ``bist_fail`` then shows whether any macro failed, and ``BIST_RESULT`` holds the flag of each macro.
+``bist_done``, ``bist_fail`` and ``BIST_RESULT`` stay until the next start or a core reset. After the run the
+tables are undefined and routing is disabled, so the host configures them again. A core reset during a run ends
+it: ``bist_done``, ``bist_fail`` and ``BIST_RESULT`` clear, and the tables are undefined.

@@ -373,10 +373,20 @@ while its reset is asserted.
 
 In the core domain, assertion and release follow a fixed order:
 
-1. In the first cycle of the synchronized reset, every port refuses transfers (``cam_ready`` and every
-   ``chN_valid`` low) and every macro's MEN is forced low.
-2. One cycle later, the flops that feed macro pins or running logic are reset.
-3. On release, the flops leave reset first, and MEN follows the logic.
+1. In the first cycle of the synchronized reset (``stop``), the channels refuse transfers (every ``chN_valid``
+   low from the fourth ``core_clk`` edge after the pin falls) and every macro's MEN is forced low. The camera
+   domain samples ``core_rst_n`` through its own two-flop synchronizer (``evr_link_stop``) and drops
+   ``cam_ready`` at its third edge, or its fourth when the first sample misses the fall, and in the same edge
+   raises its stop acknowledge.
+2. The flops that feed macro pins or running logic are reset (``hold``) once the acknowledge has passed a
+   two-flop synchronizer into the core domain, so no word is taken at the camera link after the core logic
+   reset has begun. This is at least one cycle after ``stop``.
+3. On release, the flops leave reset first. ``stop`` and with it the forced MEN end once the acknowledge has
+   fallen again, so a later reset never meets an acknowledge left from the earlier one.
+
+The BIST sequencer's soft reset takes the same steps, with its request passed to the camera domain through a
+two-flop synchronizer. A core reset therefore completes only while ``cam_clk`` runs or ``cam_rst_n`` is low:
+a camera domain in reset acknowledges at once, also with its clock stopped.
 
 A reset of either domain resets both sides of both FIFOs by a handshake. The side whose domain is reset stops at
 once. The other side learns of it through a two-flop synchronizer and stops, refusing transfers, and only then does
