@@ -25,9 +25,7 @@ help:
 	@echo "make formal       SymbiYosys proofs of the balancer's cancel signals and the ingress head word, and the"
 	@echo "                  Yosys equivalence of release 1.1's RTL with release 1.0.1's with cancel1 at 0 (outside CI)"
 	@echo "make formal-fault the proofs' planted failures, each of which must fail (outside CI)"
-	@echo "make feco         release 1.0.1's layout with the functional ECO of release 1.1 (build/evr/feco)"
-	@echo "make feco-fault   the ECO patch's proof shown to reject a wrong constant"
-	@echo "make feco-image   pictures of the ECO's region before and after (after make feco)"
+	@echo "make eco          the layout through routing and its two timing ECO rounds (build/evr/eco, the final layout)"
 	@echo "make views        the hand-off views of the final layout"
 	@echo "make atpg         stuck-at patterns of the final netlist into build/atpg and the views (evr.stil.gz)"
 	@echo "make atpg-test    the pattern generator's own tests on a small circuit (in CI)"
@@ -59,9 +57,9 @@ ci:
 	scripts/ci_steps.sh
 
 # SIGN-OFF OF THE FINAL LAYOUT
-# The functional ECO's copy in build/evr/feco is the final layout (mk/feco.mk), and the repository's
-# RTL synthesised on its own (build/synth) is the netlist that sign-off's equivalence check compares it with.
-FINAL := build/evr/feco
+# The timing ECO's copy in build/evr/eco is the final layout, and the layout's own synthesis of rtl/ is the
+# netlist that sign-off's equivalence check compares it with.
+FINAL := build/evr/eco
 
 # Every own check runs even when the sign-off run fails, and the target fails if any of them did.
 SIGNOFF_OUT := build/signoff/evr
@@ -71,48 +69,17 @@ SIGNOFF_CHECKS = "check-scan CHECK_SCAN_NETLIST=$(FINAL)/6_final.odb" \
   "check-current-density CHECK_SIGNOFF_RUN=$(SIGNOFF_OUT)" \
   "check-views CHECK_SIGNOFF_RUN=$(SIGNOFF_OUT)" \
   "check-patterns PATTERNS_RANGE=$(SIGNOFF_PATTERNS) PATTERNS_NETLIST=$(FINAL)/6_final.v" \
-  check-latency check-reset-x check-reset-handshake check-crossing check-floorplan check-feco-placement
+  check-latency check-reset-x check-reset-handshake check-crossing check-floorplan
 
 # The whole pattern set takes about 75 minutes on eight jobs, so make signoff runs the chain test and the
 # first 63 capture patterns.
 SIGNOFF_PATTERNS ?= 0:63
 
-signoff: feco views atpg
-	cp build/synth/1_2_yosys.v $(FINAL)/1_2_yosys.v
+signoff: eco views atpg
+	cp build/evr/1_2_yosys.v $(FINAL)/1_2_yosys.v
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D layout=$(FINAL) -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
-
-# PATCH STEP PLACEMENT
-# Sign-off's frozen check, with placement kept, on the functional ECO's patch step (build/evr/feco/patched):
-# every cell of release 1.0.1 but the removed ones must keep its place there. The section is generated from
-# the patch's summary into the build folder.
-FECO_PATCH_CONFIG := build/evr/feco/evr_patch.toml
-.PHONY: check-feco-placement
-check-feco-placement:
-	openroad -python -exit eco/frozen_except.py --start build/evr/eco/6_final.odb \
-	  --summary build/evr/feco/patch.json --output build/evr/feco/frozen_patch.toml
-	sed 's|"signoff/evr_frozen.toml"|"build/evr/feco/frozen_patch.toml"|' $(CONFIG) > $(FECO_PATCH_CONFIG)
-	grep -q 'build/evr/feco/frozen_patch.toml' $(FECO_PATCH_CONFIG)
-	$(SIGNOFF) run $(FECO_PATCH_CONFIG) --only frozen -D layout=build/evr/feco/patched -j 4 \
-	  --out build/signoff/feco_patch > build/evr/feco/check-feco-placement.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|ERROR) +frozen|^ +(fail|error|note)' build/evr/feco/check-feco-placement.log; \
-	  grep -q '^PASS  frozen' build/evr/feco/check-feco-placement.log || exit 1
-
-# PICTURE
-# The ECO's region in the released layout with the removed cells highlighted, and in the final layout with
-# the added ones (tie cells and antenna diodes) highlighted, over the same frame.
-.PHONY: feco-image
-feco-image:
-	openroad -python -exit eco/feco_cells.py --before build/evr/eco/6_final.odb \
-	  --after build/evr/feco/6_final.odb --removed build/evr/feco/image_removed.txt --added build/evr/feco/image_added.txt \
-	  --frame build/evr/feco/image_frame.txt
-	QT_QPA_PLATFORM=offscreen EVR_IMAGE_DB=build/evr/eco/6_final.odb EVR_IMAGE_CELLS=build/evr/feco/image_removed.txt \
-	  EVR_IMAGE_FRAME=build/evr/feco/image_frame.txt EVR_IMAGE_PNG=build/evr/feco/eco_before.png \
-	  openroad -exit -no_splash flow/scripts/feco_image.tcl
-	QT_QPA_PLATFORM=offscreen EVR_IMAGE_DB=build/evr/feco/6_final.odb EVR_IMAGE_CELLS=build/evr/feco/image_added.txt \
-	  EVR_IMAGE_FRAME=build/evr/feco/image_frame.txt EVR_IMAGE_PNG=build/evr/feco/eco_after.png \
-	  openroad -exit -no_splash flow/scripts/feco_image.tcl

@@ -3,7 +3,7 @@
 # depend on the thread count, and a run past the time limit fails.
 ATPG_BUILD := build/atpg
 ATPG_BIN := $(ATPG_BUILD)/bin/evr_atpg
-ATPG_NETLIST ?= build/evr/feco/6_final.v
+ATPG_NETLIST ?= build/evr/eco/6_final.v
 ATPG_SEED ?= 1
 ATPG_THREADS ?= 8
 ATPG_TIME_LIMIT ?= 4800
@@ -21,7 +21,7 @@ atpg-bin:
 	g++ -O2 -std=c++17 -pthread -Wall -o $(ATPG_BIN) atpg/src/*.cpp
 
 atpg: atpg-bin
-	@test -f $(ATPG_NETLIST) || { echo "FAIL atpg: missing $(ATPG_NETLIST) (make feco)"; exit 1; }
+	@test -f $(ATPG_NETLIST) || { echo "FAIL atpg: missing $(ATPG_NETLIST) (make eco)"; exit 1; }
 	@mkdir -p $(ATPG_OUT) $(dir $(ATPG_VIEW))
 	python3 atpg/netlist_model.py $(ATPG_NETLIST) --liberty $(ATPG_LIBERTY) \
 	  $(foreach macro,$(ATPG_MACROS),--macro-model $(ATPG_SRAM)/$(macro).v) --out $(ATPG_BUILD)/evr.model

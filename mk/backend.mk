@@ -26,7 +26,7 @@ EVR_FINAL_INPUTS = $(EVR_BUILD)/.stamp-route $(EVR_BACKEND_SETTINGS) $(EVR_SCRIP
 EVR_ECO_INPUTS = $(EVR_BUILD)/.stamp-final $(EVR_BACKEND_SETTINGS) $(EVR_ROOT)/mk/backend.mk $(EVR_SCRIPTS)/eco.tcl \
   $(EVR_SCRIPTS)/clock_report.tcl $(EVR_SCRIPTS)/post_final_report.tcl \
   $(EVR_ROOT)/constraints/func.sdc $(EVR_ROOT)/constraints/shift.sdc
-EVR_VIEWS_INPUTS = $(EVR_BUILD)/.stamp-feco $(EVR_BACKEND_SETTINGS) $(EVR_ROOT)/mk/backend.mk $(EVR_SCRIPTS)/views.tcl \
+EVR_VIEWS_INPUTS = $(EVR_BUILD)/.stamp-eco $(EVR_BACKEND_SETTINGS) $(EVR_ROOT)/mk/backend.mk $(EVR_SCRIPTS)/views.tcl \
   $(EVR_ROOT)/scripts/port_timing.tcl $(EVR_BUILD)/power_sources.toml \
   $(EVR_ROOT)/constraints/func.sdc $(EVR_ROOT)/constraints/shift.sdc $(EVR_ROOT)/constraints/bist.sdc
 
@@ -84,16 +84,16 @@ do-eco:
 	$(MAKE) --no-print-directory -C $(EVR_FLOW_HOME) $(EVR_ECO_VARS) do-6_report do-gds
 
 # HAND-OFF VIEWS
-# The views are of the final layout, the functional ECO's copy (mk/feco.mk). Each Liberty view comes from a session with
+# The views are of the final layout, the timing ECO's copy in build/evr/eco. Each Liberty view comes from a session with
 # only its own corner loaded, and its arcs are then measured again with the derates in a second one.
 # A supply pin of 10 um takes a 5 x 5 TopVia2 array, 175 mA at 7 mA a cut (70% of the DC limit),
 # which is more than a whole rail draws at 1.25 times the design power (156 mA).
-EVR_FINAL_DIR ?= $(EVR_BUILD)/feco
+EVR_FINAL_DIR ?= $(EVR_ECO)
 EVR_VIEW_RUN = $(EVR_BACKEND_ORFS) run RUN_SCRIPT=$(EVR_SCRIPTS)/views.tcl RESULTS_DIR=$(EVR_FINAL_DIR) \
   EVR_VIEWS=$(EVR_VIEWS) EVR_VIEW_DB=$(EVR_FINAL_DIR)/6_final.odb EVR_VIEW_SDC=$(EVR_FINAL_DIR)/6_1_fill.sdc \
   EVR_TAPS=$(EVR_BUILD)/power_sources.toml EVR_TAP_PIN_SIZE=10.0
 
-views: feco
+views: eco
 	$(EVR_STAGE) $(EVR_BUILD)/.stamp-views $(EVR_VIEWS)/evr_fast.lib \
 	  --inputs $(EVR_VIEWS_INPUTS) --settings '$(EVR_BACKEND_VARS)' -- \
 	  $(EVR_BACKEND_MAKE) do-views
@@ -116,9 +116,8 @@ do-views:
 # LAYOUT PICTURE
 .PHONY: layout-image
 
-layout-image: feco
+layout-image: eco
 	QT_QPA_PLATFORM=offscreen EVR_IMAGE_GDS=$(EVR_FINAL_DIR)/6_final.gds EVR_IMAGE_PNG=$(EVR_BUILD)/evr_layout.png \
 	  EVR_IMAGE_LYP=$(EVR_FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  klayout -z -r $(EVR_SCRIPTS)/layout_image.py
 
-include $(dir $(lastword $(filter %backend.mk,$(MAKEFILE_LIST))))feco.mk

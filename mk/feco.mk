@@ -1,3 +1,7 @@
+# Release 1.1's functional ECO and its checks. Since release 1.3 the layout is built from rtl/ and no makefile
+# includes this one: it ran as part of make signoff at commit 9bf97e4, with the release 1.0.1 RTL rules of that
+# commit's mk/flow.mk and the [frozen] section now kept in eco/evr_frozen.toml.
+
 # FUNCTIONAL ECO
 # Release 1.1 is release 1.0.1's routed layout (build/evr/eco, built from release 1.0.1's RTL) with the
 # balancer's cancel1 logic taken out by a functional ECO. The repository's RTL is synthesised on its
@@ -62,3 +66,34 @@ feco-fault: eco synth-new
 	  --patch $(EVR_BUILD)/feco_fault/patch.tcl --summary $(EVR_BUILD)/feco_fault/patch.json \
 	  --work $(EVR_BUILD)/feco_fault > $(EVR_BUILD)/feco_fault/patch.log 2>&1; status=$$?; \
 	  grep "^functional_patch" $(EVR_BUILD)/feco_fault/patch.log; exit $$status
+
+# PATCH STEP PLACEMENT
+# Sign-off's frozen check, with placement kept, on the functional ECO's patch step (build/evr/feco/patched):
+# every cell of release 1.0.1 but the removed ones must keep its place there. The section is generated from
+# the patch's summary into the build folder.
+FECO_PATCH_CONFIG := build/evr/feco/evr_patch.toml
+.PHONY: check-feco-placement
+check-feco-placement:
+	openroad -python -exit eco/frozen_except.py --start build/evr/eco/6_final.odb \
+	  --summary build/evr/feco/patch.json --output build/evr/feco/frozen_patch.toml
+	sed 's|"signoff/evr_frozen.toml"|"build/evr/feco/frozen_patch.toml"|' $(CONFIG) > $(FECO_PATCH_CONFIG)
+	grep -q 'build/evr/feco/frozen_patch.toml' $(FECO_PATCH_CONFIG)
+	$(SIGNOFF) run $(FECO_PATCH_CONFIG) --only frozen -D layout=build/evr/feco/patched -j 4 \
+	  --out build/signoff/feco_patch > build/evr/feco/check-feco-placement.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR) +frozen|^ +(fail|error|note)' build/evr/feco/check-feco-placement.log; \
+	  grep -q '^PASS  frozen' build/evr/feco/check-feco-placement.log || exit 1
+
+# PICTURE
+# The ECO's region in the released layout with the removed cells highlighted, and in the final layout with
+# the added ones (tie cells and antenna diodes) highlighted, over the same frame.
+.PHONY: feco-image
+feco-image:
+	openroad -python -exit eco/feco_cells.py --before build/evr/eco/6_final.odb \
+	  --after build/evr/feco/6_final.odb --removed build/evr/feco/image_removed.txt --added build/evr/feco/image_added.txt \
+	  --frame build/evr/feco/image_frame.txt
+	QT_QPA_PLATFORM=offscreen EVR_IMAGE_DB=build/evr/eco/6_final.odb EVR_IMAGE_CELLS=build/evr/feco/image_removed.txt \
+	  EVR_IMAGE_FRAME=build/evr/feco/image_frame.txt EVR_IMAGE_PNG=build/evr/feco/eco_before.png \
+	  openroad -exit -no_splash flow/scripts/feco_image.tcl
+	QT_QPA_PLATFORM=offscreen EVR_IMAGE_DB=build/evr/feco/6_final.odb EVR_IMAGE_CELLS=build/evr/feco/image_added.txt \
+	  EVR_IMAGE_FRAME=build/evr/feco/image_frame.txt EVR_IMAGE_PNG=build/evr/feco/eco_after.png \
+	  openroad -exit -no_splash flow/scripts/feco_image.tcl

@@ -1,11 +1,8 @@
 EVR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 EVR_BUILD ?= $(EVR_ROOT)/build/evr
 EVR_FLOW_SDC ?= $(EVR_ROOT)/constraints/func.sdc
-# The layout is release 1.0.1's, built from its RTL, which eco/cancel1.patch turns back out of rtl/
-# (mk/feco.mk); the functional ECO then brings it to the RTL in rtl/.
-EVR_BASE_RTL_DIR = $(EVR_ROOT)/build/base_rtl
-EVR_BASE_RTL = $(addprefix $(EVR_BASE_RTL_DIR)/,$(notdir $(sort $(wildcard $(EVR_ROOT)/rtl/*.sv))))
-EVR_RTL ?= $(EVR_BASE_RTL)
+# The layout is built from the RTL in rtl/.
+EVR_RTL ?= $(sort $(wildcard $(EVR_ROOT)/rtl/*.sv))
 EVR_FLOW_HOME ?= $(FLOW_HOME)
 EVR_CONFIG = $(EVR_ROOT)/flow/config.mk
 EVR_SCRIPTS = $(EVR_ROOT)/flow/scripts
@@ -33,41 +30,9 @@ EVR_FLOORPLAN_INPUTS = $(EVR_BUILD)/.stamp-synth $(EVR_CONFIG) \
 EVR_PLACE_INPUTS = $(EVR_BUILD)/.stamp-floorplan $(EVR_CONFIG) $(EVR_SCRIPTS)/scan_stitch.tcl \
   $(EVR_SCRIPTS)/place_repair.tcl
 
-.PHONY: synth floorplan place outline check-floorplan check-floorplan-fault base-rtl base-rtl-sums base-rtl-fault
+.PHONY: synth floorplan place outline check-floorplan check-floorplan-fault
 
-# RELEASE 1.0.1 RTL
-# rtl/ with eco/cancel1.patch taken back out, checked against the digests of release 1.0.1's files.
-EVR_BASE_SUMS = $(EVR_ROOT)/eco/base_rtl.sha256
-EVR_BASE_PATCH = $(EVR_ROOT)/eco/cancel1.patch
-
-base-rtl: $(EVR_BASE_RTL_DIR)/.stamp
-
-$(EVR_BASE_RTL_DIR)/.stamp: $(sort $(wildcard $(EVR_ROOT)/rtl/*.sv)) $(EVR_BASE_PATCH) $(EVR_BASE_SUMS)
-	@rm -rf $(EVR_BASE_RTL_DIR) && mkdir -p $(EVR_BASE_RTL_DIR)
-	cp $(sort $(wildcard $(EVR_ROOT)/rtl/*.sv)) $(EVR_BASE_RTL_DIR)/
-	patch -R -p2 -s -d $(EVR_BASE_RTL_DIR) < $(EVR_BASE_PATCH)
-	cd $(EVR_BASE_RTL_DIR) && sha256sum --quiet --strict -c $(EVR_BASE_SUMS)
-	@test $$(ls $(EVR_BASE_RTL_DIR)/*.sv | wc -l) -eq $$(wc -l < $(EVR_BASE_SUMS)) || \
-	  { echo "base-rtl: the file list differs from release 1.0.1's"; exit 1; }
-	@touch $@
-
-# The digests come from the release commit in the repository's history.
-EVR_BASE_COMMIT = 522e5ed
-base-rtl-sums:
-	cd $(EVR_ROOT) && for file in $$(git ls-tree --name-only $(EVR_BASE_COMMIT) rtl/ | sort); do \
-	  git show $(EVR_BASE_COMMIT):$$file | sha256sum | sed "s|-|$$(basename $$file)|"; done > $(EVR_BASE_SUMS)
-
-# The check must reject a copy in which one line differs from the release's.
-base-rtl-fault:
-	@rm -rf $(EVR_ROOT)/build/base_rtl_fault && mkdir -p $(EVR_ROOT)/build/base_rtl_fault
-	cp $(sort $(wildcard $(EVR_ROOT)/rtl/*.sv)) $(EVR_ROOT)/build/base_rtl_fault/
-	patch -R -p2 -s -d $(EVR_ROOT)/build/base_rtl_fault < $(EVR_BASE_PATCH)
-	sed -i '0,/cancel1/s/cancel1/cancel_1/' $(EVR_ROOT)/build/base_rtl_fault/evr_balancer.sv
-	@if cd $(EVR_ROOT)/build/base_rtl_fault && sha256sum --quiet --strict -c $(EVR_BASE_SUMS); then \
-	  echo "base-rtl-fault: the changed copy passed"; exit 1; fi
-	@echo "base-rtl-fault: the changed copy was rejected"
-
-synth: $(if $(filter $(EVR_BASE_RTL_DIR)/%,$(EVR_RTL)),$(EVR_BASE_RTL_DIR)/.stamp)
+synth:
 	@mkdir -p $(EVR_BUILD)
 	$(EVR_STAGE) $(EVR_BUILD)/.stamp-synth $(EVR_BUILD)/1_synth.odb \
 	  --inputs $(EVR_SYNTH_INPUTS) --settings '$(EVR_ORFS_VARS)' -- \

@@ -7,7 +7,7 @@ PATTERNS_SCRATCH ?= $(PATTERNS_ROOT)/build/patsim
 # layout without its fill, decap and antenna cells.
 PATTERNS_STIL ?= $(PATTERNS_ROOT)/build/atpg/evr.stil
 PATTERNS_FAULTS ?= $(PATTERNS_ROOT)/build/atpg/faults.txt
-PATTERNS_NETLIST ?= $(PATTERNS_ROOT)/build/evr/feco/6_final.odb
+PATTERNS_NETLIST ?= $(PATTERNS_ROOT)/build/evr/eco/6_final.odb
 PATTERNS_RANGE ?=
 PATTERNS_JOBS ?= 8
 PATTERNS_MODE ?= serial
@@ -65,7 +65,7 @@ check-fault-classes:
 # CORNER DELAYS
 # SDF of the final layout at each corner, from the ECO's extracted parasitics.
 PATTERNS_SDF_DIR ?= $(PATTERNS_SCRATCH)/sdf
-PATTERNS_SDF_DB ?= $(PATTERNS_ROOT)/build/evr/feco/6_final.odb
+PATTERNS_SDF_DB ?= $(PATTERNS_ROOT)/build/evr/eco/6_final.odb
 PATTERNS_SDF_CORNER ?= slow
 PATTERNS_SDF_RANGE ?= 0:0
 

@@ -1,4 +1,4 @@
-include = ["signoff/evr.limits.toml", "signoff/evr_frozen.toml"]
+include = ["signoff/evr.limits.toml"]
 design = "design.json"
 
 # A trial layout in another folder is judged with -D layout=FOLDER.
