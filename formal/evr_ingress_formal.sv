@@ -16,6 +16,9 @@ module evr_ingress_formal #(
   logic cam_rst_n;
   logic core_stop;
   logic core_rst_n;
+  logic link_stop;
+  logic link_stopped;
+  logic link_stopped_core;
 
   evr_reset_sync u_cam_reset (
     .clk          (cam_clk),
@@ -23,20 +26,42 @@ module evr_ingress_formal #(
     .test_mode    (1'b0),
     .scan_enable  (1'b0),
     .soft_reset   (1'b0),
+    .peer_stopped (1'b0),
     .stop         (cam_stop),
     .rst_n        (cam_rst_n),
     .domain_rst_n ()
   );
 
-  evr_reset_sync u_core_reset (
+  evr_reset_sync #(
+    .WAIT_PEER (1'b1)
+  ) u_core_reset (
     .clk          (core_clk),
     .pin_rst_n    (core_pin_rst_n),
     .test_mode    (1'b0),
     .scan_enable  (1'b0),
     .soft_reset   (1'b0),
+    .peer_stopped (link_stopped_core),
     .stop         (core_stop),
     .rst_n        (core_rst_n),
     .domain_rst_n ()
+  );
+
+  evr_link_stop u_link_stop (
+    .clk             (cam_clk),
+    .rst_n           (cam_rst_n),
+    .test_mode       (1'b0),
+    .core_pin_rst_n  (core_pin_rst_n),
+    .core_soft_reset (1'b0),
+    .link_stop       (link_stop),
+    .stopped         (link_stopped)
+  );
+
+  evr_sync #(
+    .WIDTH (1)
+  ) u_link_stopped_sync (
+    .clk (core_clk),
+    .d   (link_stopped),
+    .q   (link_stopped_core)
   );
 
   // CLOCKS
@@ -109,6 +134,7 @@ module evr_ingress_formal #(
     .cam_valid   (cam_valid),
     .cam_data    (cam_data),
     .cam_ready   (),
+    .link_stop   (link_stop),
     .fifo_active (write_active),
 `ifdef FAULT_LEVEL
     .fifo_level  (write_level == '0 ? write_level : write_level - 1'b1),

@@ -164,10 +164,11 @@ check-crossing-fault-bench:
 	$(call crossing_bench,$(CHECK_CROSSING_DIR)/fault,$(CHECK_CROSSING_DIR)/fault/evr_async_fifo.sv,$(CHECK_CROSSING_FAULT_RUN))
 
 # RESET HANDSHAKE
-# Icarus runs both FIFOs with their reset synchronizers, as the block connects them, and settles the
-# first synchronizer stage of the side that is not reset to 00 or 11 at the peer's two-bit step.
+# Icarus runs both FIFOs with their reset synchronizers and the camera link's stop acknowledge, as the
+# block connects them, and settles the first synchronizer stage of the side that is not reset to 00 or 11
+# at the peer's two-bit step.
 CHECK_RESET_HANDSHAKE_DIR ?= $(CHECKS_ROOT)/build/checks/reset_handshake
-CHECK_RESET_HANDSHAKE_SOURCES = rtl/evr_sync.sv rtl/evr_reset_sync.sv rtl/evr_async_fifo.sv \
+CHECK_RESET_HANDSHAKE_SOURCES = rtl/evr_sync.sv rtl/evr_reset_sync.sv rtl/evr_link_stop.sv rtl/evr_async_fifo.sv \
   tests/reset_handshake/evr_reset_handshake_tb.sv
 
 # $(1) folder, $(2) the handshake source in place of rtl/evr_reset_handshake.sv

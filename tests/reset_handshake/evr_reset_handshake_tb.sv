@@ -5,6 +5,7 @@ module evr_reset_handshake_tb;
   localparam int DEPTH = 16;
   localparam int OFFSETS = 7;
   localparam int PHASES = 20;
+  localparam int LATE_PHASES = 80;
   localparam logic [1:0] RUN = 2'b00;
   localparam logic [1:0] HALT = 2'b10;
   localparam logic [1:0] CLEARED = 2'b11;
@@ -25,11 +26,28 @@ module evr_reset_handshake_tb;
     forever #4.348 core_clk = ~core_clk;
   end
 
+  // CORE PIN SKEW
+  // The input bound lets core_rst_n reach one of its two synchronizers up to 8 ns after the other. A positive
+  // skew delays it at the core, a negative one at the camera. The pin changes at a falling core_clk edge, so
+  // 6 ns late at the core moves its sample there by one cycle. The logic reset can then follow stop by a
+  // single edge, which is the only way a core side still steps from RELEASED to HALT.
+  realtime core_pin_skew = 0.0;
+  logic    core_pin_at_core = 1'b0;
+  logic    core_pin_at_cam = 1'b0;
+
+  always @(core_rst_n) begin
+    core_pin_at_core <= #(core_pin_skew > 0.0 ? core_pin_skew : 0.0) core_rst_n;
+    core_pin_at_cam <= #(core_pin_skew < 0.0 ? -core_pin_skew : 0.0) core_rst_n;
+  end
+
   // RESETS AND FIFOS AS IN THE BLOCK
   logic        cam_stop;
   logic        cam_logic_rst_n;
   logic        core_stop;
   logic        core_logic_rst_n;
+  logic        link_stop;
+  logic        link_stopped;
+  logic        link_stopped_core;
 
   logic        ingress_push = 1'b0;
   logic [31:0] ingress_data = '0;
@@ -55,20 +73,42 @@ module evr_reset_handshake_tb;
     .test_mode    (1'b0),
     .scan_enable  (1'b0),
     .soft_reset   (1'b0),
+    .peer_stopped (1'b0),
     .stop         (cam_stop),
     .rst_n        (cam_logic_rst_n),
     .domain_rst_n ()
   );
 
-  evr_reset_sync u_core_reset (
+  evr_reset_sync #(
+    .WAIT_PEER (1'b1)
+  ) u_core_reset (
     .clk          (core_clk),
-    .pin_rst_n    (core_rst_n),
+    .pin_rst_n    (core_pin_at_core),
     .test_mode    (1'b0),
     .scan_enable  (1'b0),
     .soft_reset   (1'b0),
+    .peer_stopped (link_stopped_core),
     .stop         (core_stop),
     .rst_n        (core_logic_rst_n),
     .domain_rst_n ()
+  );
+
+  evr_link_stop u_link_stop (
+    .clk             (cam_clk),
+    .rst_n           (cam_logic_rst_n),
+    .test_mode       (1'b0),
+    .core_pin_rst_n  (core_pin_at_cam),
+    .core_soft_reset (1'b0),
+    .link_stop       (link_stop),
+    .stopped         (link_stopped)
+  );
+
+  evr_sync #(
+    .WIDTH (1)
+  ) u_link_stopped_sync (
+    .clk (core_clk),
+    .d   (link_stopped),
+    .q   (link_stopped_core)
   );
 
   evr_async_fifo #(
@@ -248,6 +288,21 @@ module evr_reset_handshake_tb;
     status_push = writing && status_level < 5'(DEPTH);
     status_data = written[1];
     ingress_pop = reading && core_cycles % 4 != 0;
+  end
+
+  // CAMERA LINK READY
+  // The ready flag of evr_link_in without its room term, which can only lower it. No word may be taken at
+  // the camera link while the core logic is in reset.
+  logic link_ready_q = 1'b0;
+  int   link_edges_in_core_reset = 0;
+
+  always @(posedge cam_clk) begin
+    if (checking && link_ready_q && cam_logic_rst_n === 1'b1 && core_logic_rst_n !== 1'b1) begin
+      error("the camera link was ready while the core logic was in reset");
+    end
+    if (checking && core_logic_rst_n !== 1'b1) link_edges_in_core_reset++;
+    if (cam_logic_rst_n !== 1'b1) link_ready_q <= 1'b0;
+    else link_ready_q <= ingress_write_active & ~link_stop;
   end
 
   // CHECKS AT EACH EDGE OF A SIDE
@@ -439,14 +494,17 @@ module evr_reset_handshake_tb;
 
   // The first reset leaves the domain's sides in CLEARED and then RELEASED, and the second one, after
   // the offset, gives the step under test.
-  task automatic run_case(bit core, logic [1:0] code, int offset, int phase);
+  task automatic run_case(bit core, realtime skew, logic [1:0] code, int offset, int phase);
     string seen = "";
     string domain = "cam";
     string glitch = "no glitch";
 
-    if (core) domain = "core";
+    if (core && skew > 0.0) domain = $sformatf("core (pin %.1f ns late at the core)", skew);
+    else if (core && skew < 0.0) domain = $sformatf("core (pin %.1f ns late at the camera)", -skew);
+    else if (core) domain = "core";
     if (code != HALT) glitch = $sformatf("glitch %b", code);
     glitch_code = code;
+    core_pin_skew = skew;
     run_name = $sformatf("%s reset, %s, offset %0d, phase %0d", domain, glitch, offset, phase);
     clears = '{0, 0, 0, 0};
     moved = '{0, 0};
@@ -489,6 +547,7 @@ module evr_reset_handshake_tb;
   logic [1:0] glitch_codes [2] = '{RUN, CLEARED};
 
   task automatic check_coverage();
+    if (link_edges_in_core_reset == 0) error("the camera link was never checked in a core logic reset");
     for (int side = 0; side < 4; side++) begin
       foreach (glitch_codes[index]) begin
         $display("COVER %s glitch %b: RELEASED %0d RUN %0d CLEARED %0d", side_name[side], glitch_codes[index],
@@ -506,8 +565,9 @@ module evr_reset_handshake_tb;
 
   task automatic finish();
     if (errors == 0) begin
-      $display("PASS reset_handshake %0d steps from RELEASED, %0d with a glitch, %0d clears of a zero pointer %s",
-               steps, glitches, idle_clears, "beside a peer not halted, 0 errors");
+      $display("PASS reset_handshake %0d steps from RELEASED, %0d with a glitch, %0d clears of a zero pointer %s, %0d %s",
+               steps, glitches, idle_clears, "beside a peer not halted", link_edges_in_core_reset,
+               "cam_clk edges in a core logic reset with the camera link checked, 0 errors");
     end else begin
       $display("FAIL reset_handshake %0d errors, first: %s", errors, first_error);
     end
@@ -515,6 +575,7 @@ module evr_reset_handshake_tb;
   endtask
 
   logic [1:0] codes [3] = '{HALT, RUN, CLEARED};
+  realtime    skews [3] = '{0.0, 6.0, -6.0};
 
   initial begin
     repeat (10) @(negedge cam_clk);
@@ -527,11 +588,15 @@ module evr_reset_handshake_tb;
     repeat (60) @(negedge cam_clk);
     drain();
 
+    // Only a narrow band of phases gives a step from RELEASED with the pin late at the core, so those runs
+    // sweep 80 phases, about 0.15 ns apart.
     for (int core = 0; core < 2; core++) begin
-      foreach (codes[code]) begin
-        for (int offset = 0; offset < OFFSETS; offset++) begin
-          for (int phase = 0; phase < PHASES; phase++) begin
-            run_case(1'(core), codes[code], offset, phase);
+      for (int skew = 0; skew < (core ? 3 : 1); skew++) begin
+        foreach (codes[code]) begin
+          for (int offset = 0; offset < OFFSETS; offset++) begin
+            for (int phase = 0; phase < (skews[skew] > 0.0 ? LATE_PHASES : PHASES); phase++) begin
+              run_case(1'(core), skews[skew], codes[code], offset, phase);
+            end
           end
         end
       end
