@@ -151,13 +151,15 @@ Functional ECO
 ``rtl/`` holds the result). Release 1.1's layout is release 1.0.1's routed layout with that change applied
 as an ECO, every other cell and wire left where it was.
 
-How make builds it
-~~~~~~~~~~~~~~~~~~
+How make built it
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 builds its layout from ``rtl/`` and no longer runs these steps. They ran in ``make signoff`` up to
+commit 9bf97e4, whose ``rtl/`` is release 1.1's, and ``mk/feco.mk`` keeps their rules.
 
 1. ``build/base_rtl``: ``rtl/`` with ``eco/cancel1.patch`` taken back out, checked file by file against
-   ``eco/base_rtl.sha256``, the digests of release 1.0.1's RTL (``make base-rtl-sums`` writes them from the
-   release commit in the repository's history; ``make base-rtl-fault`` shows that a one-line difference is
-   rejected).
+   ``eco/base_rtl.sha256``, the digests of release 1.0.1's RTL. ``make base-rtl`` (``mk/formal.mk``) now takes
+   that RTL from the release commit in the repository's history and checks the same digests, for the proofs.
 2. ``build/evr``: release 1.0.1's flow from that RTL, from synthesis through the two-round timing ECO
    (``build/evr/eco``, the released layout).
 3. ``build/synth``: the repository's RTL synthesised alone with the same settings (``make synth-new``).

@@ -385,8 +385,10 @@ In the core domain, assertion and release follow a fixed order:
    fallen again, so a later reset never meets an acknowledge left from the earlier one.
 
 The BIST sequencer's soft reset takes the same steps, with its request passed to the camera domain through a
-two-flop synchronizer. A core reset therefore completes only while ``cam_clk`` runs or ``cam_rst_n`` is low:
-a camera domain in reset acknowledges at once, also with its clock stopped.
+two-flop synchronizer. A core reset therefore completes only while ``cam_clk`` runs or the camera domain is in
+reset: once its own reset has taken effect, the camera domain acknowledges, also if its clock then stops. A pulse
+on ``core_rst_n`` shorter than the 8 cycles that the pin must stay low can reach the camera domain alone and leave
+an acknowledge that a later reset meets, so such pulses are outside the rules.
 
 A reset of either domain resets both sides of both FIFOs by a handshake. The side whose domain is reset stops at
 once. The other side learns of it through a two-flop synchronizer and stops, refusing transfers, and only then does

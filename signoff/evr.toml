@@ -70,7 +70,7 @@ reason = "a fault-free macro model never reads back a wrong word, and the bench 
 scheme = "reset"
 from = ["core_rst_n", "cam_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through the two-flop reset synchronizer of its own domain"
+reason = "asynchronous reset pins, each sampled on assertion and release by the two-flop reset synchronizer of its own domain; core_rst_n also by the camera domain's two-flop synchronizer, which stops the camera link ahead of a core reset"
 
 [[crossing]]
 scheme = "other"
