@@ -80,6 +80,11 @@ reason = "test mode bypasses the reset synchronizers, so the tester drives every
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_bist.soft_reset", "u_link_stop.stopped_n_q"]
+reason = "one-bit levels into two-flop synchronizers (evr_sync): the memory test's reset request into the camera domain, and the camera link's stop acknowledge back into the core domain; each holds until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ingress.write_gray_q", "u_ingress.read_gray_q", "u_status.write_gray_q", "u_status.read_gray_q"]
 reason = "Gray-coded FIFO pointers, one bit changing per cycle, into two-flop synchronizers"
 

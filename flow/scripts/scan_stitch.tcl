@@ -62,9 +62,13 @@ proc evr_u_order { flops } {
   return [lmap entry [concat $lower $upper] { lindex $entry 0 }]
 }
 
-# Input side: the port net, or the output of the buffer that the flow put behind the port.
+# Input side: the output of the buffer that the flow put behind the port, or of one placed here at the pin.
+# The scan_in ports have no load before stitching, so the flow buffers none of them, and a chain's first flop
+# must not meet the port directly.
 proc evr_port_source { port_name } {
-  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
   set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
   if { [llength $loads] == 1 } {
     set buffer [[lindex $loads 0] getInst]
@@ -72,7 +76,22 @@ proc evr_port_source { port_name } {
       return [[$buffer findITerm X] getNet]
     }
   }
-  return $net
+  if { [llength $loads] != 0 } {
+    utl::error FLW 934 "$port_name already has [llength $loads] loads before stitching"
+  }
+
+  set name [regsub -all {\W} $port_name _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$name"]
+  set output [odb::dbNet_create $block "scan_in_buffered_$name"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+  set y [expr { min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 # Output side: the scan_out port is tied low in the RTL, so its driver becomes a buffer of the
