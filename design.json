@@ -74,7 +74,7 @@
       "+test=rate",
       "+test=ecc",
       "+test=backpressure",
-      "+test=reset,camreset",
+      "+test=reset,camreset,corereset",
       "+test=latency",
       "+test=bist",
       "+test=model",

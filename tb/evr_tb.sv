@@ -38,7 +38,9 @@ module evr_tb;
   logic        status_quiet;
   realtime     watchdog_ns = 400000.0;
   int          core_age = 0;          // core_clk falling edges since core_rst_n fell
-  int          cam_age = 0;
+  int          core_edges = 0;        // core_clk rising edges since core_rst_n fell
+  int          cam_edges = 0;         // cam_clk rising edges since cam_rst_n fell
+  int          cam_edges_core = 0;    // cam_clk rising edges since core_rst_n fell
   int          bist_age = 0;
   int          release_guard = 0;     // cam_clk falling edges left in which cam_ready must stay low
   bit          last_core_rst = 1'b0;
@@ -146,19 +148,25 @@ module evr_tb;
   always @(posedge cam_clk) cam_cycle++;
 
   // RESET AND BIST OUTPUT CHECKS
-  // Each reset is synchronized by two flops and every output comes from a register. A core-domain output must
-  // follow a core reset within 5 core cycles. The camera side learns of a core reset through a second two-flop
-  // synchronizer, so cam_ready and st_valid get 5 core cycles and 5 camera cycles, and 5 camera cycles after a
-  // camera reset. BIST adds 2 core cycles for the edge detection of bist_start.
-  realtime core_fall_time = 0;
+  // Bounds count rising edges after a reset pin falls. Each domain samples core_rst_n through its own two-flop
+  // synchronizer, so chN_valid is low from the 4th core edge and cam_ready from the 4th camera edge. After a core
+  // reset st_valid also waits for the core side of the status FIFO and gets 8 camera edges. bist_start passes a
+  // synchronizer and the start register in the core domain first, which adds 3 core cycles for cam_ready.
   realtime bist_start_time = 0;
+
+  always @(posedge core_clk) core_edges = core_rst_n ? 0 : core_edges + 1;
+
+  always @(posedge cam_clk) begin
+    cam_edges = cam_rst_n ? 0 : cam_edges + 1;
+    cam_edges_core = core_rst_n ? 0 : cam_edges_core + 1;
+  end
 
   always @(negedge core_clk) begin
     core_age = core_rst_n ? 0 : core_age + 1;
     bist_age = bist_active ? bist_age + 1 : 0;
     if (!core_rst_n) bist_finished = 0;
     if (checks_on) begin
-      if ((!core_rst_n && core_age > 5) || (bist_active && bist_age > 7)) begin
+      if ((!core_rst_n && core_edges >= 4) || (bist_active && bist_age > 7)) begin
         if (ch_valid != 8'h00) fail($sformatf("chN_valid %02h during a core reset or BIST", ch_valid));
       end
       if (bist_finished) begin
@@ -172,25 +180,27 @@ module evr_tb;
     end
   end
 
-  always @(negedge core_rst_n) core_fall_time = $realtime;
   always @(posedge bist_active) bist_start_time = $realtime;
 
+  // A value seen at a falling edge stands until the next rising edge, so the BIST bound of cam_ready is held
+  // against that edge.
   always @(negedge cam_clk) begin
-    bit hold;
-    cam_age = cam_rst_n ? 0 : cam_age + 1;
+    bit ready_low;
+    bit status_low;
     if ((core_rst_n && !last_core_rst && cam_rst_n) || (cam_rst_n && !last_cam_rst && core_rst_n))
       release_guard = 2;
     else if (release_guard > 0)
       release_guard--;
     last_core_rst = core_rst_n;
     last_cam_rst = cam_rst_n;
-    hold = (!cam_rst_n && cam_age > 5) ||
-           (!core_rst_n && $realtime - core_fall_time > 5 * core_period + 5 * cam_period) ||
-           (bist_active && $realtime - bist_start_time > 7 * core_period + 5 * cam_period);
-    if (checks_on && hold) begin
-      if (cam_ready !== 1'b0) fail("cam_ready high while a reset or BIST holds the block");
-      if (st_valid !== 1'b0) fail("st_valid high while a reset or BIST holds the block");
-    end
+    ready_low = (!cam_rst_n && cam_edges >= 4) || (!core_rst_n && cam_edges_core >= 4) ||
+                (bist_active && $realtime + cam_period / 2.0 > bist_start_time + 3 * core_period + 4 * cam_period);
+    status_low = (!cam_rst_n && cam_edges >= 4) || (!core_rst_n && cam_edges_core >= 8) ||
+                 (bist_active && $realtime - bist_start_time > 7 * core_period + 5 * cam_period);
+    if (checks_on && ready_low && cam_ready !== 1'b0)
+      fail("cam_ready high while a reset or BIST holds the block");
+    if (checks_on && status_low && st_valid !== 1'b0)
+      fail("st_valid high while a reset or BIST holds the block");
     if (checks_on && release_guard > 0 && cam_ready !== 1'b0)
       fail("cam_ready rose before both sides of the ingress FIFO saw the reset release");
   end
@@ -452,6 +462,19 @@ module evr_tb;
     u_cam.discard = 1;
     repeat (cycles) @(negedge core_clk);
     @(posedge core_clk);
+    core_release(keep_acks, unpause);
+  endtask
+
+  // Pulls core_rst_n low after the delay and keeps it low over exactly the given number of rising core_clk edges.
+  task automatic core_pulse(realtime delay, int edges);
+    #(delay);
+    core_rst_n = 1'b0;
+    u_cam.discard = 1;
+    repeat (edges) @(posedge core_clk);
+    core_release(0, 0);
+  endtask
+
+  task automatic core_release(bit keep_acks, bit unpause);
     #0.5;
     core_rst_n = 1'b1;
     model.reset_core();
@@ -1536,6 +1559,114 @@ module evr_tb;
     expect_model(model.barriers_written == 3, "empty timestep of the lost tick closed");
   endtask
 
+  // CORE RESET AND BIST START AT EVERY CLOCK PHASE
+  // Offsets count from camera edges at multiples of 20 camera cycles. Twenty camera cycles are 23 core cycles
+  // within 8 ps, so the offset sets the phase of a fall against both clocks, and the drift moves the core phase
+  // a little further from one fall to the next. The extra 0.1 ns keeps every fall off the edges of both clocks
+  // at the nominal periods.
+  function automatic realtime sweep_delay(realtime offset);
+    realtime pattern = 20 * cam_period;
+    realtime first = cam_period / 2.0 + 0.1;
+    realtime next = first + pattern * ($floor(($realtime - first) / pattern) + 1.0);
+    return next + offset - $realtime;
+  endfunction
+
+  // Eight regions on two rows of eight targets give every channel a word for each event.
+  task automatic busy_tables(ref int rows[$]);
+    if (rows.size() == 0) pick_rows(rows, 2);
+    foreach (rows[i]) row_pattern(rows[i], ROW_FULL);
+    for (int r = 0; r < 8; r++) remap_write(r, remap_entry(rows[r % 2], $urandom_range(7), 0));
+  endtask
+
+  // A new tick every 40 events, so markers are on their way at some resets.
+  task automatic keep_busy(ref longint count);
+    while (cam_queue.size() < 400) begin
+      send(region_event($urandom_range(7), 900 + int'(count / 40)));
+      count++;
+    end
+  endtask
+
+  // Routing is enabled again ahead of the waiting events. The word already on offer is the first after the
+  // reset, and EVENTS_DROPPED tells whether it was taken.
+  task automatic restart_routing(ref int rows[$], input bit tables);
+    logic [31:0] waiting[$] = cam_queue;
+    cam_queue.delete();
+    if (tables) busy_tables(rows);
+    register_write(REG_CONTROL, CONTROL_ROUTE);
+    register_read(REG_EVENTS_DROPPED);
+    cam_queue = {cam_queue, waiting};
+  endtask
+
+  task automatic test_corereset();
+    int rows[$];
+    longint count = 0;
+    int waited;
+
+    busy_tables(rows);
+    register_write(REG_CONTROL, CONTROL_ROUTE);
+    wait_idle();
+
+    // core resets 0.25 ns apart over 68 ns, a little more than one beat of the two clocks
+    for (int k = 0; k < 272; k++) begin
+      keep_busy(count);
+      core_pulse(sweep_delay(0.25 * k), 8 + k % 5);
+      restart_routing(rows, 0);
+
+      // every fourth reset is followed by another within 0 to 11 camera cycles of its release
+      if (k % 4 == 3) begin
+        repeat (k / 4 % 12) @(negedge cam_clk);
+        core_pulse(1.3 + 0.5 * (k / 4 % 8), 8);
+        restart_routing(rows, 0);
+      end
+      wait_ready();
+      repeat (24) @(negedge cam_clk);
+    end
+
+    // BIST starts 9 ns apart
+    for (int k = 0; k < 24; k++) begin
+      keep_busy(count);
+      @(negedge core_clk);
+      test_mode = 1'b1;
+      repeat (4) @(negedge core_clk);
+      #(sweep_delay(9.0 * k));
+      bist_start = 1'b1;
+      bist_active = 1'b1;
+      bist_finished = 0;
+      u_cam.discard = 1;
+      waited = 0;
+      while (bist_done !== 1'b0 && waited < 16) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (bist_done !== 1'b0) fail("bist_done stayed high after a new start");
+      while (bist_done !== 1'b1 && waited < 100000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (bist_done !== 1'b1) fail("bist_done never rose");
+
+      // The link stays busy, so the model takes words again as soon as the run ends.
+      bist_active = 1'b0;
+      bist_finished = 1;
+      model.bist_run();
+      clear_acks(0);
+      u_cam.discard = 0;
+      restart_routing(rows, 1);
+      repeat (40) @(negedge core_clk);
+      bist_start = 1'b0;
+      repeat (40) @(negedge core_clk);
+      test_mode = 1'b0;
+      keep_busy(count);
+      wait_ready();
+      repeat (24) @(negedge cam_clk);
+    end
+
+    wait_sent();
+    wait_idle();
+    read_registers();
+    wait_idle();
+  endtask
+
   // RATE COUNTS
   task automatic test_rate();
     int rows[$];
@@ -2503,14 +2634,18 @@ module evr_tb;
     void'($value$plusargs("test=%s", name));
     test_name = name;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    case (name)
-      "workload": watchdog_ns = 400000.0;
-      "rate":     watchdog_ns = 2000000.0;
-      "bist":     watchdog_ns = 2000000.0;
-      "model":    watchdog_ns = 4000000.0;
-      default:    watchdog_ns = 1000000.0;
-    endcase
     split_cases(name, cases);
+    watchdog_ns = 0;
+    foreach (cases[i]) begin
+      case (cases[i])
+        "workload":  watchdog_ns += 400000.0;
+        "rate":      watchdog_ns += 2000000.0;
+        "bist":      watchdog_ns += 2000000.0;
+        "model":     watchdog_ns += 4000000.0;
+        "corereset": watchdog_ns += 3000000.0;
+        default:     watchdog_ns += 1000000.0;
+      endcase
+    end
     power_on();
     foreach (cases[i]) begin
       case (cases[i])
@@ -2523,6 +2658,7 @@ module evr_tb;
         "backpressure": test_backpressure();
         "reset":        test_reset();
         "camreset":     test_camreset();
+        "corereset":    test_corereset();
         "latency":      test_latency();
         "bist":         test_bist();
         "model":        test_model();
