@@ -109,8 +109,8 @@ Second review
        handshake between the domains.
      - test=reset (each reset alone and both overlapping in mid-traffic, tables read back after the reset, a
        word in the first cycle after each reset ends); test=corereset (core resets and BIST starts at many
-       phases with the link busy: ``cam_ready`` within its bound, no word taken once the core logic is in
-       reset)
+       phases with the link busy, ``cam_ready`` within its bound); ``make check-crossing`` (no word taken at the
+       camera link while the core logic is in reset, in every bench run); ``make check-reset-handshake``
    * - S2
      - A move was skipped whenever its barrier was not fully acknowledged before the next barrier. A core that
        stays overloaded keeps its queue nearly full, so its acknowledge always comes after the next barrier and

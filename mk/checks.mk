@@ -96,8 +96,9 @@ check-views-fault:
 	$(call expect_rejection,$(CHECK_VIEWS) --fault-kind arc,check-views-arc,^FAIL compare slow: ch0_ready setup .* optimistic)
 
 # CROSSINGS
-# Sign-off rejects a bind in the bench, so the crossing checks of tb/evr_crossing_checks.sv run in
-# a build of their own, which repeats the bench's Verilator command and runs with that file added.
+# Sign-off rejects a bind in the bench, so the crossing checks of tb/evr_crossing_checks.sv, and its check
+# that no word is taken at the camera link while the core logic is in reset, run in a build of their own,
+# which repeats the bench's Verilator command and runs with that file added.
 CHECK_CROSSING_DIR ?= $(CHECKS_ROOT)/build/checks/crossing
 CHECK_CROSSING_JOBS ?= 4
 CHECK_CROSSING_FAULT_RUN ?= +test=workload

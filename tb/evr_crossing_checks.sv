@@ -75,3 +75,36 @@ bind evr_reset_handshake evr_crossing_checks #(
   .jump  (1'b0),
   .value (state)
 );
+
+// CAMERA LINK BEFORE THE CORE LOGIC RESET
+// No word may be taken at the camera link while the core logic is in reset. At a rising edge the handshake
+// still shows the values from before the edge. In test mode core_rst_n reaches the core flops at once through the
+// bypass, so a pin reset there is left out, while the memory test's soft reset is still checked.
+module evr_link_order_check (
+  input logic cam_clk,
+  input logic cam_valid,
+  input logic cam_ready,
+  input logic core_rst_n,
+  input logic test_mode,
+  input logic core_logic_rst_n
+);
+
+  import evr_tb_pkg::*;
+
+  always @(posedge cam_clk) begin
+    if (core_logic_rst_n === 1'b0 && cam_valid === 1'b1 && cam_ready === 1'b1 &&
+        !(test_mode === 1'b1 && core_rst_n === 1'b0)) begin
+      fail("the camera link took a word while the core logic was in reset");
+    end
+  end
+
+endmodule
+
+bind evr evr_link_order_check u_link_order_check (
+  .cam_clk          (cam_clk),
+  .cam_valid        (cam_valid),
+  .cam_ready        (cam_ready),
+  .core_rst_n       (core_rst_n),
+  .test_mode        (test_mode),
+  .core_logic_rst_n (core_logic_rst_n)
+);
