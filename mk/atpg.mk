@@ -20,12 +20,23 @@ atpg-bin:
 	@mkdir -p $(ATPG_BUILD)/bin
 	g++ -O2 -std=c++17 -pthread -Wall -o $(ATPG_BIN) atpg/src/*.cpp
 
+# The generator runs again only when the content of its inputs changes. The compressed copy is written into
+# the views every time, because make views empties that folder.
+ATPG_INPUTS = $(ATPG_NETLIST) $(sort $(wildcard atpg/*.py atpg/src/*)) atpg/evr.atpg mk/atpg.mk $(ATPG_LIBERTY) \
+  $(foreach macro,$(ATPG_MACROS),$(ATPG_SRAM)/$(macro).v)
+
 atpg: atpg-bin
 	@test -f $(ATPG_NETLIST) || { echo "FAIL atpg: missing $(ATPG_NETLIST) (make eco)"; exit 1; }
 	@mkdir -p $(ATPG_OUT) $(dir $(ATPG_VIEW))
+	python3 flow/scripts/run_stage.py $(ATPG_BUILD)/.stamp-atpg $(ATPG_OUT)/evr.stil --inputs $(ATPG_INPUTS) \
+	  --settings 'seed $(ATPG_SEED) threads $(ATPG_THREADS) limit $(ATPG_TIME_LIMIT)' -- \
+	  $(MAKE) --no-print-directory do-atpg
+	gzip -9n < $(ATPG_OUT)/evr.stil > $(ATPG_VIEW)
+
+.PHONY: do-atpg
+do-atpg:
 	python3 atpg/netlist_model.py $(ATPG_NETLIST) --liberty $(ATPG_LIBERTY) \
 	  $(foreach macro,$(ATPG_MACROS),--macro-model $(ATPG_SRAM)/$(macro).v) --out $(ATPG_BUILD)/evr.model
 	set -o pipefail; timeout $$(( $(ATPG_TIME_LIMIT) + 120 )) $(ATPG_BIN) --model $(ATPG_BUILD)/evr.model \
 	  --config atpg/evr.atpg --out $(ATPG_OUT) --seed $(ATPG_SEED) --threads $(ATPG_THREADS) \
 	  --time-limit $(ATPG_TIME_LIMIT) | tee $(ATPG_BUILD)/atpg.log
-	gzip -9n < $(ATPG_OUT)/evr.stil > $(ATPG_VIEW)
