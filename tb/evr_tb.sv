@@ -2448,6 +2448,7 @@ module evr_tb;
     int rows[$];
     int tick = 9;
     int waited = 0;
+    longint delivered[8];
 
     configure_tables(4, ROW_FULL, rows);
     register_write(REG_CONTROL, CONTROL_ROUTE);
@@ -2492,6 +2493,31 @@ module evr_tb;
     for (int i = 0; i < 100; i++) send(random_event(tick + 1 + i / 50));
     register_read(REG_BIST_RESULT);
     wait_idle();
+
+    // camera reset alone in test mode
+    // camera_reset lets the held cores take words only once cam_rst_n is low, and keeps it low until the channels
+    // are quiet, so every queued word must leave during the reset.
+    test_mode = 1'b1;
+    repeat (4) @(negedge core_clk);
+    for (int n = 0; n < 8; n++) ready_mode[n] = READY_LOW;
+    for (int i = 0; i < 60; i++) send(random_event(tick + 2));
+    wait_sent();
+    repeat (100) @(negedge core_clk);
+    for (int n = 0; n < 8; n++) begin
+      expect_model(model.channel[n].size() > 0 && ch_valid[n] === 1'b1, $sformatf("words held in queue %0d", n));
+      delivered[n] = channel_words[n];
+    end
+    camera_reset(30);
+    for (int n = 0; n < 8; n++) begin
+      if (model.channel[n].size() > 0)
+        fail($sformatf("queue %0d stopped draining in a camera reset in test mode (%0d taken, %0d left)", n,
+                       channel_words[n] - delivered[n], model.channel[n].size()));
+    end
+    wait_ready();
+    register_read(REG_BIST_RESULT);
+    register_read(REG_EVENTS_ROUTED);
+    wait_idle();
+    test_mode = 1'b0;
 
     // a core reset clears the result
     core_reset(16);
