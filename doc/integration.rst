@@ -23,8 +23,13 @@ added and the wide-rule clock nets routed again, with ports, pins, outline and t
 (sign-off's frozen check). Its views were written again and recommitted, and the LEF is unchanged. Sign-off's
 figures of release 1.1 differ little from those below: setup at slow +0.160 ns (+0.133 ns before), hold at
 fast +0.100 ns (+0.098 ns), mean ``core_clk`` register latency 2.149 / 1.356 / 0.919 ns at slow, typical and
-fast (2.151 / 1.357 / 0.919 ns), port skew 0.111 ns (0.110 ns). The figures below are release 1.0's and
-1.0.1's, as each names.
+fast (2.151 / 1.357 / 0.919 ns), port skew 0.111 ns (0.110 ns).
+
+Release 1.3 (run 032) is a new layout from the RTL with the core reset order changed (seven flops more), on the
+same floorplan, pins and grid, through the same flow and its two ECO rounds. Sign-off's figures: setup at slow
++0.069 ns, hold at fast +0.041 ns, the ``scan_en`` bound +0.921 ns at slow, 133.64 mW. The LEF is unchanged,
+and the Liberty views and patterns were written again. The figures below are release 1.0's and 1.0.1's unless
+they name a later run.
 
 Views
 -----
@@ -365,43 +370,44 @@ two clocks, which the tester can give in any order.
 
 The SRAMs are black boxes to the patterns. Their outputs read unknown, so every register that captures an
 output, directly or through logic, is masked (X) in the expected unload: 850,404 of the 9,194,115 unload
-bits. No output strobe is masked.
+bits on release 1.2's netlist, 859,576 of 9,180,864 on release 1.3's (run 032). No output strobe is masked.
 
-The set is the chain test and 1,787 capture patterns, 1,620 of them on ``core_clk`` and 167 on ``cam_clk``.
-A load with its unload takes 701 periods and a capture 5, so the set takes 1,263,024 periods, 63.2 ms at
-20 MHz. Every pin of every standard cell and the logic side of every macro pin carries both stuck-at faults
-(279,264, or 167,936 after collapsing by equivalence). The classes, as ``make atpg`` gives them (run 031,
-which simulates the scan enable faults through the whole test in order; run 029 had them through eight
-patterns):
+The figures below are of release 1.3's netlist (run 032). The set is the chain test and 1,782 capture
+patterns, 1,618 of them on ``core_clk`` and 164 on ``cam_clk``. A load with its unload takes 701 periods and a
+capture 5, so the set takes 1,268,414 periods, 63.4 ms at 20 MHz. Every pin of every standard cell and the
+logic side of every macro pin carries both stuck-at faults (279,936, or 167,959 after collapsing by
+equivalence). The classes, as ``make atpg`` gives them, with the scan enable faults simulated through the whole
+test in order:
 
 ==========================================  ===========  ==========
 class                                       faults       collapsed
 ==========================================  ===========  ==========
-detected by the chain test                  52,869       42,111
-detected by capture patterns                167,696      92,139
-untestable, tied by a test-mode constant    9,797        4,901
-untestable, proven redundant                11,420       10,870
-blocked by a macro (undetected)             35,974       16,756
-aborted (undetected)                        408          170
-not detected                                1,100        989
+detected by the chain test                  53,198       41,999
+detected by capture patterns                167,227      91,828
+untestable, tied by a test-mode constant    9,800        4,902
+untestable, proven redundant                11,633       10,990
+blocked by a macro (undetected)             36,094       16,753
+aborted (undetected)                        546          199
+not detected                                1,438        1,288
 ==========================================  ===========  ==========
 
-Fault coverage is 78.98% and test coverage 85.47% (detected over all faults but the tied and redundant
-ones). The redundant faults are mostly the flops' unconnected ``Q_N`` outputs (10,290). The faults blocked by
+Fault coverage is 78.74% and test coverage 85.27% (detected over all faults but the tied and redundant
+ones); release 1.2's netlist gave 78.98% and 85.47% (run 031). The redundant faults are mostly the flops'
+unconnected ``Q_N`` outputs (10,304). The faults blocked by
 a macro lie at the SRAM pins or in logic that only the SRAM pins see, and the undetected faults are stuck-at-0
 faults of scan enables: with its scan enable stuck, a flop captures its data input in every shift cycle
-instead of shifting, and no definite wrong value reaches a scan output or a strobed output (for 544 of the 882
-flops concerned that input reads only SRAM outputs, run 031). ``build/atpg/sequential.txt`` lists every scan enable
+instead of shifting, and no definite wrong value reaches a scan output or a strobed output (on release 1.2's
+netlist 544 of the 882 flops concerned read only SRAM outputs at that input, run 031). ``build/atpg/sequential.txt`` lists every scan enable
 fault with the pattern that decides it; a simulation that checks one must run the test in order from the
 chain test to that pattern, since a broken shift carries state from one pattern into the next.
 
-``make check-fault-classes`` forces faults drawn from the list in the same netlist simulation (run 031,
-seed 1): 200 of 200 drawn from the detected classes give a mismatch, and 194 of 200 drawn from the other
+``make check-fault-classes`` forces faults drawn from the list in the same netlist simulation. It ran on
+release 1.2's netlist and patterns (run 031, seed 1), not on release 1.3's: 200 of 200 drawn from the detected classes give a mismatch, and 194 of 200 drawn from the other
 classes give none; no drawn fault disagrees. The other six are scan enables stuck at 0 listed as not detected,
 which the check runs serially in order and which show no mismatch through pattern 250 of 1,787; the whole set
 was not run for them (about 7.6 hours a fault), so they are undecided and the check fails.
 
-``make check-patterns`` ran the whole set once through the final netlist in Icarus with the kit's cell and
+``make check-patterns`` ran release 1.2's whole set once through its netlist in Icarus with the kit's cell and
 SRAM models, from the STIL file through the scan ports: 1,788 patterns, 1,263,024 cycles, no mismatch and no
 unknown output where a value is expected (run 029, 8 jobs, 2 h 1 min). In that run every flop has a 1 ns
 clock-to-output delay from a delay file of the check, because the kit's models update the flops with no delay
@@ -419,8 +425,8 @@ The tester must change ``scan_en`` only while both clocks are stopped, at least 
 after the last rising edge and before the next one. The pin enables chain 7 on ``cam_clk`` as well as the
 ``core_clk`` chains and, in test mode, holds the reset bypass open, so it has no fixed phase to either clock.
 Shift mode times it as an asynchronous pin: its path to every scan enable, clock gate and, through the reset
-bypass, every reset pin is bounded at 8.0 ns, and sign-off meets the bound at every corner with 0.397 ns to spare at
-slow (sign-off full8, run 021), well within the period that the tester leaves.
+bypass, every reset pin is bounded at 8.0 ns, and sign-off meets the bound at every corner with 0.921 ns to spare at
+slow (run 032), well within the period that the tester leaves.
 
 Memory BIST
 ~~~~~~~~~~~

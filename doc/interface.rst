@@ -660,7 +660,8 @@ Test
 ----
 
 Scan uses ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``, with eight chains (0 to 6 on ``core_clk``,
-7 on ``cam_clk``). In test mode the reset synchronizers pass the reset pins through.
+7 on ``cam_clk``). In test mode the reset synchronizers pass the reset pins through, so ``core_rst_n`` resets
+the core logic at once, without the camera link's stop ahead of it.
 
 Memory BIST runs at ``core_clk`` on all 14 macros at once through their BIST ports. A rising edge of
 ``bist_start`` while ``test_mode`` is high starts it, and a rising edge during a run, or with ``test_mode`` low,

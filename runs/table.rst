@@ -3,7 +3,7 @@ Runs
 
 Slow-corner setup (func / shift / bist) and fast-corner hold are placed figures with ideal clocks.
 Overflow is the global route estimate on the placed database, and for a routed run the global
-route's own. For runs 010, 014 to 016, 018, 019, 021, 022 and 027 the slacks, DRC and area are sign-off's (extracted, the kit's deck);
+route's own. For runs 010, 014 to 016, 018, 019, 021, 022, 027 and 032 the slacks, DRC and area are sign-off's (extracted, the kit's deck);
 otherwise DRC is the router's violation count. Area is the standard cell area, without macros.
 
 ===  =====================================  =====  ========================  =============  =========  ========  ===  ==========  ===========
@@ -37,4 +37,6 @@ run  change                                 stage  WNS func/shift/bist (ns)  TNS
 029  stuck-at patterns of release 1.1       atpg   n/r                       n/r            n/r        n/r       n/r  n/r         n/r
 030  release 1.2, clean checkout            final  +0.16 / +0.37 / +0.16     0              +0.10      0         0    709,354     57.0%
 031  scan enable faults in order, classes   atpg   n/r                       n/r            n/r        n/r       n/r  n/r         n/r
+032  release 1.3 reset order, layout A      final  +0.06 / +0.61 / +0.06     0              +0.09      0         0    714,170     57.0%
+032  layout B, scan_in buffered             final  +0.07 / +0.92 / +0.07     0              +0.04      0         0    715,422     57.0%
 ===  =====================================  =====  ========================  =============  =========  ========  ===  ==========  ===========
