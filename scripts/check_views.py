@@ -131,6 +131,13 @@ def port_clock(name):
     return "core_clk"
 
 
+# The camera domain samples core_rst_n too, to stop the camera link ahead of a core reset
+def port_related_clocks(name):
+    if name == "core_rst_n":
+        return {"core_clk", "cam_clk"}
+    return {port_clock(name)}
+
+
 # Budgets of the functional mode, counted from the mean clock arrival at the port registers
 def port_budget(name, direction):
     base = base_name(name)
@@ -541,8 +548,10 @@ def check_liberty(path, corner, side, ports, die, constant):
             if timings:
                 fail(f"{label}: {name} is held or constant in functional mode but has arcs")
             continue
-        if related != {clock}:
-            fail(f"{label}: {name} has arcs to {', '.join(sorted(map(str, related))) or 'no clock'}, not to {clock}")
+        expected = port_related_clocks(name)
+        if related != expected:
+            fail(f"{label}: {name} has arcs to {', '.join(sorted(map(str, related))) or 'no clock'}, "
+                 f"not to {', '.join(sorted(expected))}")
             continue
         if base in RESET_PORTS:
             if "setup_rising" not in found:
