@@ -15,43 +15,42 @@ four fan-out banks, eight core queues) and about 35,000 standard cells.
 
 ## Targets and measured results
 
-Figures are from the runs named in `runs/`. The final layout is release 1.1's (run 027): release 1.0.1's
-routed layout with a functional ECO. Release 1.2 adds its stuck-at patterns (run 029) and leaves the layout
-as it is. The whole `signoff run` on it, in the clean clone's `make signoff`,
-gives **SIGNOFF PASS evr: 32 passed** (timing met in every mode and corner, DRC 0, LVS clean, equivalence
-with the RTL, frozen against release 1.0.1), and every own script passes on the same layout: scan, netlist
-BIST, four-state reset, reset handshake, latency, clock, current density, views, crossings, floorplan and the
-ECO's placement check. Nothing is pending (see Release 1.1).
+Figures are from the runs named in `runs/`. The final layout is release 1.3's (run 032): a new layout run
+from the RTL with the core reset order changed, on the floorplan fixed at the RTL freeze. The whole `signoff run` on it, in `make signoff`,
+gives **SIGNOFF PASS evr: 31 passed** (timing met in every mode and corner, DRC 0, LVS clean, equivalence
+with the RTL; nothing is frozen, since the layout is new), and every own script passes on the same layout:
+scan, netlist BIST, four-state reset, reset handshake, latency, clock, current density, views, crossings,
+patterns and floorplan. Nothing is pending in sign-off; the open items are under Status.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func and bist, slow corner, extracted | 8.695 ns (115 MHz), no negative slack | +0.160 ns WNS, 0 TNS | sign-off, run 027 |
-| setup, shift, slow corner | no negative slack, `scan_en` within 8.0 ns of every register | +0.373 ns (the `scan_en` bound) | sign-off, run 027 |
-| setup, typical and fast corners | no negative slack | func and bist +1.723 / +2.591 ns, shift +3.398 / +4.998 ns | sign-off, run 027 |
-| hold, every mode | no negative slack | +0.245 ns slow, +0.156 ns typical, +0.100 ns fast | sign-off, run 027 |
-| camera clock | 10.0 ns (100 MHz), asynchronous | met; crossings bounded at 8.0 ns, crossings check passes | sign-off, run 027 |
-| port budgets | camera 4.5 ns, status 3.5 ns, channels 4.8 / 4.4 ns, test 20% | in the SDC; sdc, constrained, exceptions and clocks pass; port skew 0.111 ns | sign-off, run 027 |
-| clock insertion and skew, macro pins counted | at most 3.0 ns, within 0.6 ns | 2.449 ns and 0.385 ns at slow, 1.045 and 0.182 ns at fast | `make check-clock`, run 027 |
-| clock pin slew at typical | at most 150 ps | 47.8 ps | sign-off, run 027 |
-| throughput | at least 100 M events/s | 100.000 (`FIGURE event_rate_meps`) | `make bench`, test=workload; sign-off, run 027 |
-| latency, ingress register to queue write | at most 8 cycles | 8 (ordinary events and the event that opens a timestep) | `make check-latency`, run 027 |
-| outline | 1.5:1 at 53% starting utilization | core 2386.56 x 1591.38 um (1.500:1), die goal met, 55% placed, 57.0% routed | run 013, sign-off run 027 |
-| static IR drop per rail | 1.6% (19.2 mV) at the workload's power | 0.553% (6.64 mV) at 133.0 mW | sign-off, run 027 |
-| static IR drop at 1.25 times the workload | 2% | 0.69% (8.30 mV) | `make check-current-density`, run 027 |
-| current density at 1.25 times the workload | under 70% of the DC limit | 63.4% worst (a cell's Metal1 pin) | `make check-current-density`, run 027 |
-| DRC and LVS | no marker | DRC 0, LVS clean (macros are the kit's black boxes) | sign-off, run 027 |
-| routing, antennas | no violation | 0 router violations, routing and antenna checks pass | sign-off, run 027 |
-| slew, capacitance, fanout | Liberty and SDC limits | all met | sign-off, run 027 |
-| scan | 8 chains shift through the final netlist | 8 of 8 chains, 5,145 of 5,145 flops | `make check-scan`, run 027 |
-| scan patterns | stuck-at patterns through the final netlist's scan ports, aim 95% test coverage | 85.47% test coverage, 78.98% fault coverage (aim missed, see Status); chain test and 1,787 capture patterns, 63.2 ms at 20 MHz; all 1,788 patterns through the netlist with 0 mismatches; fault classes: 394 of 400 drawn agree, 0 disagree, 6 undecided (check fails, see Status) | `make atpg`, `make check-patterns`, `make check-fault-classes`, runs 029 and 031 |
-| BIST | all 14 macros pass on the final netlist, a planted fault caught | pass in 5,139 cycles, stuck bit caught | `make check-bist`, run 027 |
-| four-state reset | no control output unknown after reset | 0 unknown samples | `make check-reset-x`, run 027 |
-| reset handshake | no transfer or early clear when the two-bit reset step is seen as 00 or 11 | pass, 648 of 972 steps glitched | `make check-reset-handshake`, run 027 |
-| crossings | one-bit steps of Gray pointers and handshake states | 12 of 12 bench runs with the checker pass | `make check-crossing`, run 027 |
-| hand-off views | LEF and Liberty of the final layout, committed and rebuilt; no port more optimistic than sign-off by over 10 ps | rebuilt check passes; largest excess +0.007 ns (inputs), outputs 0.09 to 0.21 ns below sign-off | `make check-views`, run 027 |
-| cells | about 31,000 planned | 35,467 synthesized, 27,418 logic cells, 5,145 registers | sign-off, run 027 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20); survivors 6 and 16 change no port (Verification) | sign-off, run 027 |
-| coverage | 90% lines and branches | 100% lines and branches with three reasoned exclusions | sign-off, run 027 |
+| setup, func and bist, slow corner, extracted | 8.695 ns (115 MHz), no negative slack | +0.069 ns WNS, 0 TNS | sign-off, run 032 |
+| setup, shift, slow corner | no negative slack, `scan_en` within 8.0 ns of every register | +0.921 ns (the `scan_en` bound) | sign-off, run 032 |
+| setup, typical and fast corners | no negative slack | func and bist +1.734 / +2.577 ns, shift +3.736 / +5.289 ns | sign-off, run 032 |
+| hold, every mode | no negative slack | +0.187 ns slow, +0.101 ns typical, +0.041 ns fast | sign-off, run 032 |
+| camera clock | 10.0 ns (100 MHz), asynchronous | met; crossings bounded at 8.0 ns, crossings check passes | sign-off, run 032 |
+| port budgets | camera 4.5 ns, status 3.5 ns, channels 4.8 / 4.4 ns, test 20% | in the SDC; sdc, constrained, exceptions and clocks pass; port skew 0.113 ns | sign-off, run 032 |
+| clock insertion and skew, macro pins counted | at most 3.0 ns, within 0.6 ns | 2.729 ns and 0.515 ns at slow, 1.210 and 0.267 ns at fast | `make check-clock`, run 032 |
+| clock pin slew at typical | at most 150 ps | 49.1 ps | sign-off, run 032 |
+| throughput | at least 100 M events/s | 100.000 (`FIGURE event_rate_meps`) | `make bench`, test=workload; sign-off, run 032 |
+| latency, ingress register to queue write | at most 8 cycles | 8 (ordinary events and the event that opens a timestep) | `make check-latency`, run 032 |
+| outline | 1.5:1 at 53% starting utilization | core 2386.56 x 1591.38 um (1.500:1), die goal met, 55% placed, 57.2% routed | run 013, sign-off run 032 |
+| static IR drop per rail | 1.6% (19.2 mV) at the workload's power | 0.587% (7.04 mV) at 133.6 mW | sign-off, run 032 |
+| static IR drop at 1.25 times the workload | 2% | 0.73% (8.80 mV) | `make check-current-density`, run 032 |
+| current density at 1.25 times the workload | under 70% of the DC limit | 51.9% worst | `make check-current-density`, run 032 |
+| DRC and LVS | no marker | DRC 0, LVS clean (macros are the kit's black boxes; density not checked) | sign-off, run 032 |
+| routing, antennas | no violation | 0 router violations, routing and antenna checks pass | sign-off, run 032 |
+| slew, capacitance, fanout | Liberty and SDC limits | all met | sign-off, run 032 |
+| scan | 8 chains shift through the final netlist | 8 of 8 chains, 5,152 of 5,152 flops | `make check-scan`, run 032 |
+| scan patterns | stuck-at patterns through the final netlist's scan ports, aim 95% test coverage | 85.27% test coverage, 78.74% fault coverage (aim missed, see Status); chain test and 1,782 capture patterns, 63.4 ms at 20 MHz; chain test and 63 capture patterns through the netlist with 0 mismatches (the whole set ran on release 1.2's netlist only); fault classes not checked on this netlist (release 1.2's: 394 of 400 agree, 6 undecided, check fails) | `make atpg`, `make check-patterns`, run 032; `make check-fault-classes`, run 031 |
+| BIST | all 14 macros pass on the final netlist, a planted fault caught | pass in 5,139 cycles, stuck bit caught | `make check-bist`, run 032 |
+| four-state reset | no control output unknown after reset | 0 unknown samples | `make check-reset-x`, run 032 |
+| reset handshake | no transfer or early clear when the two-bit reset step is seen as 00 or 11; camera link stopped while the core logic is in reset | pass, 492 of 736 steps glitched, 35,008 camera edges in a core logic reset checked | `make check-reset-handshake`, run 032 |
+| crossings | one-bit steps of Gray pointers and handshake states; no word taken at the camera link while the core logic is in reset | 12 of 12 bench runs with the checkers pass | `make check-crossing`, run 032 |
+| hand-off views | LEF and Liberty of the final layout, committed and rebuilt; no port more optimistic than sign-off by over 10 ps | rebuilt check passes; largest excess +0.007 ns (inputs), outputs below sign-off | `make check-views`, run 032 |
+| cells | about 31,000 planned | 35,421 synthesized, 27,437 logic cells, 5,152 registers | sign-off, run 032 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20); survivors 6 and 16 change no port (Verification) | sign-off, run 032 |
+| coverage | 90% lines and branches | 100% lines and branches with three reasoned exclusions | sign-off, run 032 |
 
 ![Clock nets of the final layout over the macro outlines](runs/evr_clock_run018.png)
 
@@ -104,9 +103,10 @@ and coverage in CI, crossing assertions, constraints of the three modes, the flo
 with our own floorplan, pins, grid, scan, a clock tree by floorplan area and a two-round ECO, the hand-off
 views (LEF and Liberty committed under `views/`), integration notes, and our own checks for floorplan,
 scan, latency, four-state reset, reset handshake, netlist BIST, clock, current density, views and crossings;
-SymbiYosys proofs of the balancer's cancel signals (`make formal`) and the functional ECO of release 1.1
-(`make feco`), signed off; the stuck-at pattern generator, its tests, the committed patterns and their check
-in the netlist simulation (release 1.2).
+SymbiYosys proofs of the balancer's cancel signals (`make formal`) and the functional ECO of release 1.1; the
+stuck-at pattern generator, its tests, the committed patterns and their check in the netlist simulation
+(release 1.2); the core reset order that stops the camera link before the core logic reset, with its bench
+case, checks and a new layout (release 1.3).
 
 Open:
 
@@ -114,28 +114,71 @@ Open:
   or the RTL equivalence of the removal (run 028). The proofs model the core clock domain with the lanes,
   crossbar, queue controls and configuration left free (note Balancer cancel signals: proof and functional
   ECO).
-- The ECO's patch step routes the wide-rule clock nets again as a whole: routing only its own nets left 93
-  clock nets in pieces (run 027). The cause inside the detailed router was not found.
-- The stuck-at patterns reach 85.47% test coverage, short of the 95% aim (run 031). 12.9% of all faults lie
-  at the SRAM pins or in logic seen only through them; a test wrapper at the macro pins (about 2,900 cells)
-  would make them testable, and it is not part of this release. 1,100 faults on scan enables stay
-  undetected when the test runs in order from an unknown power-up state (989 collapsed; 544 of the 882 flops
-  concerned take data only from SRAM outputs).
-- `make signoff` runs the chain test and the first 63 capture patterns through the netlist; the whole set
-  ran once (run 029). At-speed (transition) patterns were not generated.
-- The fault-class check does not pass (run 031): of 400 drawn faults 394 agree with the netlist simulation and
-  none disagrees, but six scan enables stuck at 0, listed as not detected, are undecided. The generator
-  classes such a fault by the whole test run in order, and the check must run it serially from the chain
-  test; the six show no mismatch through pattern 250 of 1,787, and the whole set would take about 7.6 hours a
-  fault in Icarus, which was not run. Until then the coverage rests on the generator's own figure for the
-  989 collapsed faults of that kind.
+- Release 1.1's functional ECO routed the wide-rule clock nets again as a whole, because routing only its own
+  nets left 93 clock nets in pieces (run 027). The cause inside the detailed router was not found. Release
+  1.3 no longer uses that ECO.
+- The stuck-at patterns of release 1.3's netlist reach 85.27% test coverage, short of the 95% aim (run 032;
+  85.47% on release 1.2's netlist, run 031). The faults at the SRAM pins or in logic seen only through them
+  (36,094) would need a test wrapper at the macro pins (about 2,900 cells), which is not part of this
+  release. 1,438 faults on scan enables stay undetected when the test runs in order from an unknown power-up
+  state (1,288 collapsed).
+- `make signoff` runs the chain test and the first 63 capture patterns through the netlist. The whole set
+  ran once, on release 1.2's netlist (run 029), and not on release 1.3's. At-speed (transition) patterns were
+  not generated.
+- The fault-class check does not pass (run 031, on release 1.2's netlist): of 400 drawn faults 394 agree with
+  the netlist simulation and none disagrees, but six scan enables stuck at 0, listed as not detected, are
+  undecided. The generator classes such a fault by the whole test run in order, and the check must run it
+  serially from the chain test; the six show no mismatch through pattern 250 of 1,787, and the whole set would
+  take about 7.6 hours a fault in Icarus, which was not run. The check was not run on release 1.3's netlist
+  and patterns. The coverage rests on the generator's own figures.
+- A `core_rst_n` pulse shorter than the 8 cycles that the pin must stay low can reach the camera domain alone
+  and leave a stop acknowledge that a later reset meets, which then starts the core logic reset one edge after
+  `stop`, with the camera link not yet stopped (a one-off ingress proof without the 8-cycle rule, run 032).
+  The specification puts such pulses outside the rules; with the rule assumed the order was proved. A core
+  reset also needs `cam_clk` running or the camera domain in reset to complete.
 - Capture with layout delays was not simulated: Icarus leaves out the kit flop model's clock-to-output arc
   with `SCE` low, so captures race in the SDF runs (run 029).
-- The ECO's `scan_en` step judges the bound on its own extraction, which put every scan enable path above
-  its 0.5 ns margin, while sign-off reads +0.397 ns on one (run 021) and +0.373 ns after release 1.1's
-  rerouted clock nets (run 027): the margin is an estimate.
+- The ECO's `scan_en` step judges the bound on its own extraction and sizes the scan enable tree until every
+  path clears its 0.5 ns margin there; sign-off read +0.397 ns (run 021), +0.373 ns (run 027) and +0.921 ns
+  (run 032) on the worst path, so the margin is an estimate.
 - Sign-off's mutant draw leaves two survivors, 6 and 16, which change no port's sequence (Verification).
 - The design is flat, so no flat-timing script across levels applies.
+
+## Release 1.3
+
+Release 1.3 is commit 6b58768. It changes the core reset order and lays the block out again from its RTL
+(run 032).
+
+- Reset order: on a core reset, and on the soft reset of a BIST start, the camera domain samples the request
+  through its own two-flop synchronizers (`evr_link_stop`), drops `cam_ready` and acknowledges, and the core
+  logic is reset only once the acknowledge has crossed back. `cam_ready` is low from the fourth `cam_clk` edge
+  after `core_rst_n` falls (at most 29.9 ns in the bench), and no word is taken at the camera link while the
+  core logic is in reset. Before, `cam_ready` fell 6 to 8 camera edges after the pin and two or three words
+  were taken after the core logic reset had begun. A core reset now completes only while `cam_clk` runs or
+  the camera domain is in reset, and `core_rst_n` pulses shorter than the 8 cycles that the pin must stay
+  low are outside the rules (specification, Resets).
+- Checks: bench case `corereset` (340 core resets and 24 BIST starts at phases across both clocks, link busy)
+  fails on the RTL of 9bf97e4 and passes now; `make check-crossing` fails any word taken while the core logic
+  is in reset (fails on the old RTL, passes now); `make check-reset-handshake` follows the new path. The
+  bench's reset bounds are those of the interface note (`cam_ready` 4 camera cycles after either pin,
+  `chN_valid` 4 core cycles, `st_valid` 4 and 8 camera cycles).
+- Layout: a new run from `rtl/` on release 1.0's floorplan, with the same flow and its two ECO rounds. A
+  first run (layout A) showed that the scan stitch left `scan_in[7]` wired straight to a flop, so the stitch
+  now buffers every `scan_in` port, and layout B is the release. Release 1.1's functional ECO and its
+  checks are outside the build (see Using it).
+- Documents: the interface note, integration notes and specification give the new order and the output
+  bounds by clock, and state rules that had been left open (the `ACK_STATE` procedure under traffic, the
+  pinning row, unnamed bits, the exact BIST duration, status order and FIFO depth, and more).
+
+- Release run: this checkout's `make signoff` at 6b58768, with a build folder that began empty in this
+  session and every stage reporting its inputs unchanged, gave **SIGNOFF PASS evr: 31 passed** and every own
+  check passing (run 032); `signoff run signoff/evr.toml --release` on the same layout: **SIGNOFF PASS evr:
+  31 passed**. Setup at slow +0.069 ns, hold at fast +0.041 ns, 133.64 mW, 35,421 synthesized cells. The
+  first make signoff (at 29dd2c1) failed only the own view check, which expected arcs of `core_rst_n` to
+  `core_clk` alone; the check now expects both clocks.
+- Patterns of the new netlist (`make atpg`, run 032): chain test and 1,782 capture patterns, test coverage
+  85.27%, fault coverage 78.74%. `make signoff` ran the chain test and 63 capture patterns through the
+  netlist with 0 mismatches; the whole set and the fault-class check were not run on this netlist.
 
 ## Release 1.2
 
@@ -277,11 +320,13 @@ floorplan and the port budgets, and `doc/integration.rst` is the note for the ch
 
 The RTL was frozen at commit 8b6f94e. Release 1.0.1 changed only comments in `rtl/` (the FIFO's reset
 clear), and its synthesized netlist equals release 1.0's once the source line attributes are set aside (run
-024). Release 1.1 makes the one change to the logic since then: `cancel1` and the terms that only it fed are
-removed from `evr_balancer` and `evr_core` (`eco/cancel1.patch`), because the k-induction proof of
-`make formal` (task `cancel_prove`, note Balancer cancel signals: proof and functional ECO) shows that it
-never asserts. The layout follows by a functional ECO of release 1.0.1's, so the outline fixed at the freeze
-stands: 53% starting utilization, core 2386.56 x 1591.38 um, die 2406.72 x 1614.06 um, 1.500:1 (`make -f
+024). Release 1.1 removed `cancel1` and the terms that only it fed from `evr_balancer` and `evr_core`
+(`eco/cancel1.patch`), because the k-induction proof of `make formal` (task `cancel_prove`, note Balancer
+cancel signals: proof and functional ECO) shows that it never asserts, and its layout followed by a functional
+ECO of release 1.0.1's. Release 1.3 changes the reset path (`evr_reset_sync`, `evr_link_in` and the new
+`evr_link_stop`), because the camera link took words after the core logic reset had begun (bench case
+`corereset`), and its layout is a new run from `rtl/` on the same floorplan, so the outline fixed at the
+freeze stands: 53% starting utilization, core 2386.56 x 1591.38 um, die 2406.72 x 1614.06 um, 1.500:1 (`make -f
 mk/flow.mk outline`, see Floorplan and power grid, Outline). A later RTL change needs a reason from a report,
 a review finding, a proof or a failing test.
 
@@ -298,18 +343,19 @@ the floorplan and the port budgets, and `make views-commit` copies the LEF and t
 Other targets: `make bench` (testbench on the RTL), `make place` (synthesis to placement in `build/evr`),
 `make early` (constraint checks on the placed database), `make model` (the protocol models, outside CI),
 and `make signoff`, which builds the layout from the committed files and the hand-off views, runs `signoff
-run` on it and then every own check. Release 1.1's layout is built in four parts: `build/base_rtl` is
-release 1.0.1's RTL, made from `rtl/` by taking `eco/cancel1.patch` back out and checked against the
-release's digests in `eco/base_rtl.sha256`; `build/evr` is release 1.0.1's layout built from it, through its
-two-round timing ECO (about 1 h 45 min on 6 to 8 threads); `build/synth` is `rtl/` synthesised alone; and
-`make feco` applies the functional ECO to the released layout into `build/evr/feco`, the final layout (about
-20 minutes). `make feco-fault` shows the patch's proof rejecting a wrong constant, and `make feco-image` draws
-the ECO's region before and after (`runs/evr_feco_before.png`, `runs/evr_feco_after.png`).
-A stage runs again only when the content of its inputs changes.
+run` on it and then every own check. `make eco` builds the layout from `rtl/` into `build/evr` and its
+two-round timing ECO into `build/evr/eco`, the final layout (about 1 h 15 min on 6 to 8 threads). A stage runs
+again only when the content of its inputs changes.
+
+Release 1.1's functional ECO (`mk/feco.mk`, `eco/`, `flow/scripts/functional_eco.tcl`) is no longer part of
+the build: release 1.3 is a new layout run from its RTL. Those rules ran in `make signoff` up to commit 9bf97e4
+and are kept with the [frozen] section of that time (`eco/evr_frozen.toml`). `make formal` takes release 1.0.1's
+and release 1.1's RTL from the repository's history and checks them against `eco/base_rtl.sha256` and
+`eco/rel11_rtl.sha256`.
 
 Stuck-at patterns: `make atpg` writes them from the final netlist into `build/atpg` (`evr.stil`,
 `faults.txt` with every collapsed fault's class and first detecting pattern, `report.txt`) and into the views
-as `evr.stil.gz`, about 10 minutes on 8 threads. `make check-patterns` runs them through the netlist in Icarus
+as `evr.stil.gz`, about 60 minutes on 8 threads (run 032), and runs again only when the content of its inputs changes. `make check-patterns` runs them through the netlist in Icarus
 with the kit's cell and SRAM models (`PATTERNS_RANGE=FIRST:LAST`, up to 8 jobs; the whole set takes about 90
 minutes on 8 jobs), `make check-patterns-fault` shows that check failing on a flipped bit and on swapped
 chains, and `make check-fault-classes` forces faults drawn from the list in the same simulation.
@@ -336,7 +382,7 @@ protocol models need Debian's `rumur`.
 | `tests/cases/` | test inputs that the project generates, and the small circuit of the pattern generator's tests |
 | `tests/` (other folders) | benches of the own checks: scan, netlist BIST, four-state reset, reset handshake, latency, patterns; the pattern generator's tests |
 | `formal/` | SymbiYosys harnesses and tasks of the cancel and ingress proofs, the RTL equivalence script |
-| `eco/` | release 1.1's RTL change, release 1.0.1's RTL digests, the functional ECO's patch finder |
+| `eco/` | release 1.1's RTL change and functional ECO (outside the build since release 1.3), the RTL digests of releases 1.0.1 and 1.1 |
 | `views/` | committed LEF, Liberty and stuck-at patterns (STIL) of the final layout |
 | `atpg/` | the stuck-at pattern generator (netlist reader, C++ sources) and its configuration |
 | `mk/` | make rules, by stage |
