@@ -439,13 +439,17 @@ All 14 SRAMs are tested at once at ``core_clk`` through their BIST ports with Ma
 3. During the run ``cam_ready`` and every ``chN_valid`` are low, and words in the FIFOs, the pipeline and
    the queues are lost. ``cam_clk`` must run, or ``cam_rst_n`` be held low, because the core logic is reset
    only after the camera link has stopped.
-4. ``bist_done`` is first high at the 5,138th ``core_clk`` edge after the first edge that samples
-   ``bist_start`` high (44.7 us at 8.695 ns). ``bist_fail`` is then valid, and ``BIST_RESULT`` holds a flag
+4. ``bist_done`` rises at the 5,137th ``core_clk`` edge after the first edge that samples ``bist_start`` high
+   (44.7 us at 8.695 ns). ``bist_fail`` is then valid, and ``BIST_RESULT`` holds a flag
    for each macro. All three stay until the next start or a core reset, and a core reset during a run ends it.
 5. The tables are undefined after the run, and routing is disabled, so the host configures the block again.
 
-``make check-bist`` ran this on the final netlist of run 021: all macros passed in 5,139 cycles, and a stuck
-output bit planted in bank 2 set ``bist_fail``.
+``make check-bist`` ran this on the final netlist of run 032: all macros passed, and a stuck output bit planted
+in bank 2 set ``bist_fail``. The check counts the ``core_clk`` rising edges after the falling edge at which it
+raises ``bist_start``, up to and including the first rising edge at which it finds ``bist_done`` already high,
+and reports 5,139. The first edge that it counts is the one that first samples ``bist_start`` high, and the last
+is the 5,138th after it, one edge after ``bist_done`` rises; so the figure is the duration of step 4, counted to
+the edge that sees the result.
 
 Estimates and what was not run
 ------------------------------

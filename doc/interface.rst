@@ -534,7 +534,8 @@ Bits 31:28 of a status word give its type.
        count at its last unpinned event, that event included (region and count read 0 when bit 27 is 0)
 
 Rate reports are sent whether balancing is on or not. Answers and rate reports leave in the order of their slots.
-The status FIFO holds 16 words behind the ``st_data`` output register. A read request waits in the pipeline until
+With ``st_ready`` low the status path holds 19 words: the status FIFO of 16 words, a two-word prefetch and the
+``st_data`` output register. A read request waits in the pipeline until
 the status FIFO has room for its answer, so an answer is never dropped while the camera domain is running. Rate reports never hold
 the pipeline. A report that finds no room is dropped and counted.
 
@@ -674,8 +675,8 @@ read 1 write 0; read 0) with solid data backgrounds, on both ports of the two-po
 operations each. On the two-port macros every read uses both ports at the same address, and the writes use port
 B in elements 1, 3 and 4 and port A in elements 2 and 5.
 
-``bist_done`` is first high at the 5,138th ``core_clk`` edge after the first edge that samples ``bist_start``
-high. ``bist_fail`` then shows whether any macro failed, and ``BIST_RESULT`` holds the flag of each macro.
+``bist_done`` rises at the 5,137th ``core_clk`` edge after the first edge that samples ``bist_start`` high.
+``bist_fail`` then shows whether any macro failed, and ``BIST_RESULT`` holds the flag of each macro.
 ``bist_done``, ``bist_fail`` and ``BIST_RESULT`` stay until the next start or a core reset. After the run the
 tables are undefined and routing is disabled, so the host configures them again. A core reset during a run ends
 it: ``bist_done``, ``bist_fail`` and ``BIST_RESULT`` clear, and the tables are undefined.

@@ -43,7 +43,7 @@ patterns and floorplan. Nothing is pending in sign-off; the open items are under
 | slew, capacitance, fanout | Liberty and SDC limits | all met | sign-off, run 032 |
 | scan | 8 chains shift through the final netlist | 8 of 8 chains, 5,152 of 5,152 flops | `make check-scan`, run 032 |
 | scan patterns | stuck-at patterns through the final netlist's scan ports, aim 95% test coverage | 85.27% test coverage, 78.74% fault coverage (aim missed, see Status); chain test and 1,782 capture patterns, 63.4 ms at 20 MHz; chain test and 63 capture patterns through the netlist with 0 mismatches (the whole set ran on release 1.2's netlist only); fault classes not checked on this netlist (release 1.2's: 394 of 400 agree, 6 undecided, check fails) | `make atpg`, `make check-patterns`, run 032; `make check-fault-classes`, run 031 |
-| BIST | all 14 macros pass on the final netlist, a planted fault caught | pass in 5,139 cycles, stuck bit caught | `make check-bist`, run 032 |
+| BIST | all 14 macros pass on the final netlist, a planted fault caught | pass, stuck bit caught; `bist_done` rises at the 5,137th `core_clk` edge after the first edge that samples `bist_start` (the check reports 5,139 edges: from the first that samples `bist_start` high up to and including the first that finds `bist_done` high, one edge after it rises) | `make check-bist`, run 032 |
 | four-state reset | no control output unknown after reset | 0 unknown samples | `make check-reset-x`, run 032 |
 | reset handshake | no transfer or early clear when the two-bit reset step is seen as 00 or 11; camera link stopped while the core logic is in reset | pass, 492 of 736 steps glitched, 35,008 camera edges in a core logic reset checked | `make check-reset-handshake`, run 032 |
 | crossings | one-bit steps of Gray pointers and handshake states; no word taken at the camera link while the core logic is in reset | 12 of 12 bench runs with the checkers pass | `make check-crossing`, run 032 |
